@@ -803,3 +803,352 @@ through quartet, pair and batch switches. The (2, 2) class has 100
 products and sets the rate. Setup, Boys evaluation, recursion and window
 load of later quartets run ahead of the contraction, and the next pair's
 descriptor waits in the slice.
+
+Clocks and clock trees
+----------------------
+
+``clk`` and ``lite_clk`` enter on the west edge beside the spine. ``clk``
+clocks the slices and all spine flops except the AXI4-Lite registers. Each
+slice has its own tree from its ``clk`` pin. The top's tree runs east
+along the spine and balances the clock pins of the six slices against
+the spine's ``clk`` registers, using the insertion delay that the
+slice's timing view gives for its clock pin. A spine flop and a slice
+flop then see the same edge at about the same time.
+
+``lite_clk`` drives only the AXI4-Lite registers and scan chain 52. Its
+tree is built to the insertion delay of the spine's ``clk`` registers.
+A short tree for these few flops would leave the spine's ``clk``
+registers, which sit at the depth of the slice flops, several hundred
+picoseconds later. Paths from ``lite_clk`` to ``clk`` would then need
+that much hold padding at FF, and paths the other way would lose as
+much setup.
+
+The rising edges of ``lite_clk`` fall on every other rising edge of
+``clk``, so paths between the two clocks are timed as synchronous and
+get one ``clk`` period. In each direction they carry 20 ps more
+uncertainty than paths within one clock, 50 ps for setup and 28 ps for
+hold. The 20 ps covers the skew between the two clock pins, which comes from
+the divider outside the block and which the block cannot see, and the
+mismatch left between two trees that are built separately.
+
+Port budgets count from the mean clock arrival at the block's registers,
+so the trees keep the registers on port paths close to that mean.
+
+Clock gates are the library's integrated gating cell (``ICGx1``),
+instantiated only through the wrapper ``je_clock_gate``. Synthesis
+infers no other gates. Their test enable is driven by ``scan_en``, so
+in shift mode all gated flops are clocked and shift. Gates head
+register groups that load in bursts, such as the R window, the partial
+sums, the Boys evaluator's records and the descriptor slots. The tree of
+a clock is built through its gates, and the flops behind a gate are
+leaves of that clock.
+
+Scan
+----
+
+Scan is full. Synthesis maps flops to plain flip-flops, and the flow
+swaps each for the scan flop of the same drive after the floorplan
+(``DFFHQNx1`` to ``SDFHx1``, ``DFFLQNx1`` to ``SDFLx1`` and so on).
+ASAP7 has no scan flop with an asynchronous reset, which is why the
+slices and the spine reset synchronously. The only flops left off the
+chains are the four stages of the two reset synchronizers at the top.
+Their first stage samples an asynchronous pin, and leaving them plain
+keeps the reset path the same in shift mode as in functional mode.
+
+Flops are grouped by the clock pin that their clock net leads back to
+through buffers and clock gates, and each group is cut into separate
+chains. No chain mixes clocks, and each chain shifts on one balanced
+tree, so no lockup latches are needed. Within a group the flops are
+ordered along 16 vertical strips of the outline, up one strip and down
+the next, and the order is cut into chains of equal length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Chains
+     - Top ports
+   * - slice ``i``
+     - ``clk``
+     - 8
+     - ``scan_in[8i + 7 : 8i]``, ``scan_out[8i + 7 : 8i]``
+   * - top
+     - ``clk``
+     - 4
+     - ``scan_in[51:48]``, ``scan_out[51:48]``
+   * - top
+     - ``lite_clk``
+     - 1
+     - ``scan_in[52]``, ``scan_out[52]``
+
+A slice's chains run straight to top ports and pass through no other
+slice and no spine flop. The counts are constants of ``je_pkg`` and of
+the flow's settings. They are set from the flop counts of the first
+synthesis so that chains of both levels have about the same length, and
+the lengths are recorded with the first placement run.
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run
+at 100 MHz. In functional mode both are 0. Neither changes within a
+mode, so neither is timed as a signal. The tester has 40% of the
+shift period (4 ns) outside the block at each scan port. Neighbouring
+flops of a chain are joined almost directly, so hold is the concern in
+shift, and it is checked at SS and FF with the 8 ps hold uncertainty.
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Use
+     - Width, pitch
+   * - slice and spine
+     - M1, M2
+     - rails along the rows
+     - 0.018 um
+   * - slice and spine
+     - M5
+     - straps, joined to the macros' M4 supply pins
+     - 0.120 um at 5.4 um
+   * - slice and spine
+     - M6
+     - straps, in a slice run to its boundary as its supply pins
+     - 0.288 um at 5.4 um
+   * - top
+     - M8, M9
+     - mesh over the whole die, joined to the slices' M6 pins and to
+       the spine's M6 straps
+     - 1.6 um at 20 um
+
+A slice uses no layer above M6, so the top can cross it on M7 and cover
+it with the mesh. Via cuts between M6 and M9 stand 0.114 um apart,
+because the default via arrays break the V6 to V8 spacing rules.
+
+Each rail is fed from a separate array of bumps at 40 um pitch, each bump
+a 16 um pad on the rail's M9 straps. The top's IR analysis feeds the
+rails at these pads. Cell power comes from the workload's activity,
+and 4 mW is added on each SRAM macro. The 37 macros (six in each slice
+and the bra queue) add 37 x 4 = 148 mW.
+
+Static IR drop is at most 3% of the supply on each rail, from bump to
+cell. A cell in a slice is fed through the top's grid down to the
+slice's M6 pins and then through the slice's grid, so the two drops
+add. The limit is shared as 1.0% inside a slice, measured from its M6
+pins, and 2.0% in the top's grid, measured from the bumps to the slice
+pins and the spine cells. The top takes the larger share because its
+grid carries the current of six slices and the spine, down a via stack
+from M9 to M6 at each slice pin, while a slice's grid carries one
+slice's current over its outline on straps 5.4 um apart. Each level
+is analysed alone. A slice is fed at full supply on its M6 pins, and the
+top treats each slice as a load that draws the power of the slice's own
+run.
+
+Timing budgets
+--------------
+
+Every path meets 952 ps at SS (0.63 V, 100 C) with 30 ps setup
+uncertainty and 5% derates, early and late, on cells and nets. Hold is
+checked at SS and FF with 8 ps uncertainty. The memory models have only
+a typical view (218 ps clock to output, 50 ps setup), so they carry a
+10% derate, and figures that rest on them are estimates. The
+setup of a scan flop at SS is about 30 ps at ordinary slews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Budget
+     - Sum
+     - Result
+   * - ``clk`` period
+     - 1 / 1.05 GHz = 952.4 ps, rounded down
+     - 952 ps
+   * - ``lite_clk`` period
+     - 2 x 952 ps
+     - 1,904 ps
+   * - flop to flop
+     - 952 - 30 uncertainty
+     - 922 ps of derated delay, about 25 levels of logic
+   * - macro read to flop
+     - 952 - 30 uncertainty - 218 x 1.10 clock to output - 30 setup
+     - 652 ps derated, 652 / 1.05 = about 620 ps of logic and wire
+   * - input stream
+     - 952 - 430 outside
+     - 522 ps, 492 ps after uncertainty
+   * - output stream
+     - 952 - 380 outside
+     - 572 ps, 542 ps after uncertainty
+   * - AXI4-Lite ports
+     - 1,904 - 950 outside
+     - 954 ps, 924 ps after uncertainty
+   * - between ``clk`` and ``lite_clk``
+     - 952 - (30 + 20) setup uncertainty
+     - 902 ps, hold 8 + 20 = 28 ps
+   * - spine flop to slice flop
+     - 952 - 30 uncertainty
+     - 922 ps for clock to output, the wire and setup
+   * - scan ports in shift
+     - 10,000 - 4,000 outside
+     - 6,000 ps
+
+The input stream's 522 ps covers the wire from the west pins to the port
+registers beside them, and ``s_axis_tready`` has the same for its
+register, the gate with the synchronized reset and the wire to its pin.
+The output stream's 572 ps covers clock to output and the wire to the
+east pins. No cell can stand over a slice or in a channel, so the
+AXI4-Lite registers stand at the north edge of the spine, the nearest
+rows to the north pins. Their 954 ps covers the unbuffered M7 run of
+about one slice height (about 140 um) from the pins over an upper-row
+slice.
+
+Every slice port is driven by a flop or lands on a flop inside the
+slice, and the spine registers its side too. A path between the two
+therefore holds no logic, and the whole cycle goes to the wire along the
+spine and into the slice. The slice's constraints start from half
+the period (476 ps) outside each port. They are replaced by budgets
+from flat timing at the top, which are kept in the slice's own
+configuration. The broadcast bus is the longest of these runs, from the
+dispatcher at the west end to the easternmost slices, and it is
+pipelined along the spine if flat timing needs it.
+
+Floorplan
+---------
+
+The die holds two rows of three slices with the spine between them. The
+upper slices are placed R0 with their pins on their south edge, facing
+the spine. The lower slices are mirrored (MX) so that their pins face
+north. Mirroring about the horizontal axis keeps each pin's x position,
+so the two slices of a column face each other across the spine pin for
+pin. The spine holds the bra queue and all top logic. Data flows west to
+east along it: stream input and dispatcher at the west end beside the
+input pins, collector and back-transform at the east end beside the
+output pins, and the AXI4-Lite registers in the middle under the north
+pins.
+
+The spine's height is set by the bra queue. The macro (33.6 um) with a
+3 um halo above and below needs 39.6 um, so the spine is planned at
+40 um and rounded up to whole row pairs of 0.54 um, which gives
+40.5 um. The queue stands 24 um from the west core
+edge, centred in the spine and mirrored (MY) so that its pins face east
+to the dispatcher. The spine also carries the widest horizontal wiring
+of the block: the 256-bit broadcast along its whole length, the bra bus,
+six Hermite return buses and the status words, estimated at about 800
+wires at the densest point. Across 40.5 um, M4 at 0.048 um pitch gives
+about 840 tracks and M6 at 0.064 um about 630, so about 1,400 before the
+straps.
+
+Neighbouring slices of a row stand 10.368 um apart (6 x 1.728 um),
+within the 12 um limit. The channels carry wires only. Placement
+blockages keep cells out of them, because rows that narrow get no tap
+cells, so a cell there would break the tap rule. Slice outlines are
+whole multiples of 1.728 um, which is 32 placement sites, 36 M5 tracks
+and 27 M7 tracks, so each copy of the slice, mirrored or not, keeps its
+pins on the top's tracks.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+     - Layers
+   * - top
+     - west, within the spine
+     - input stream, ``clk``, ``lite_clk``, ``rst_n``, ``lite_rst_n``
+     - M4, M6
+   * - top
+     - east, within the spine
+     - output stream
+     - M4, M6
+   * - top
+     - north, middle third of the width
+     - AXI4-Lite, ``irq``
+     - M7
+   * - top
+     - south
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - M7
+   * - slice (R0)
+     - south, west 55%
+     - ``broadcast_*``, under the ket buffers
+     - M5
+   * - slice (R0)
+     - south, middle half
+     - ``bra_*``, ``config_clear``
+     - M5
+   * - slice (R0)
+     - south, east 55%
+     - ``hermite_*``, ``status``, under the J store
+     - M5
+   * - slice (R0)
+     - south, anywhere
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - M5
+
+Inside a slice (R0 frame) the macros stand in two columns flush with the
+south corners of the core. The macros of a column are stacked 3 um
+apart, and each has a 3 um halo.
+
+.. list-table:: Macro columns
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - Column
+     - Macros, from the south edge
+     - Orientation
+     - Reason
+   * - west, 132 um
+     - ket buffer 0, ket buffer 1, Boys table (3 x 42 um)
+     - MY, pins east
+     - The ket buffers take the broadcast from the south pins below them
+       and serve setup and the lanes. The Boys table is written only by
+       table loads and read by the Boys evaluator beside it. The column
+       and its upper halo set the least slice height, 135 um of core.
+   * - east, 101.2 um
+     - J store (28 um), R bank 0, R bank 1 (2 x 33.6 um)
+     - R0, pins west
+     - The J store drains Hermite J to the ``hermite_*`` pins below it.
+       The R banks feed the crossbar and lanes, which stand beside their
+       pins.
+
+Setup and the Boys evaluator sit beside the Boys table, the recursion in
+the middle, and the crossbar and lanes beside the R banks, with the J
+store logic nearest the spine. The crossbar is the densest region of the
+slice. A strip 4 um wide beside the pins of each macro is held at 50%
+density during placement, to leave room for the hold buffers that the
+macro inputs need at FF.
+
+Slices route signals on M2 to M6 and clocks on M4 to M6, with their
+pins on M5 and their supply pins on M6. The top routes signals on M2 to
+M7 and crosses the slices on M7 only. Power is on M8 and M9.
+
+The outline and utilization follow from the first synthesis and
+placement, which are recorded in ``runs/``. The slice's width is solved
+for the 2:3 aspect from the cell area after scan insertion at 58%
+starting utilization, plus the macro columns and their halos, and
+rounded up to the 1.728 um step. Starting utilization is the
+standard-cell area after scan insertion, before the clock tree and
+repair and without taps and fill, over the core area less the macros
+and their halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells and scan flops per slice
+     - from the first placement run
+   * - slice outline
+     - from the first placement run
+   * - slice starting utilization
+     - from the first placement run
+   * - cells of the top logic
+     - from the first placement run
+   * - die outline
+     - from the first placement run
+   * - top starting utilization
+     - from the first placement run
