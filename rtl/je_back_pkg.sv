@@ -246,4 +246,29 @@ package je_back_pkg;
     endcase
   endfunction
 
+  // Recursion schedule for LANES = 1, one step a row, level by level in index order. Every step then issues six
+  // rows or more after its producers with no idle row, and the rows of an order are the first rows of the next.
+  function automatic logic [6:0] recursion_steps(input logic [2:0] order);
+    case (order)
+      3'd1: return 7'd3;
+      3'd2: return 7'd12;
+      3'd3: return 7'd31;
+      3'd4: return 7'd65;
+      default: return 7'd0;
+    endcase
+  endfunction
+
+  function automatic step_t recursion_step(input logic [6:0] row);
+    if (row < 7'd3) begin
+      return step(3'd1, 6'(row + 7'd1));
+    end else if (row < 7'd12) begin
+      return step(3'd2, 6'(row - 7'd2));
+    end else if (row < 7'd31) begin
+      return step(3'd3, 6'(row - 7'd11));
+    end else if (row < 7'd65) begin
+      return step(3'd4, 6'(row - 7'd30));
+    end
+    return IDLE;
+  endfunction
+
 endpackage

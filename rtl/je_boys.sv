@@ -46,8 +46,9 @@ module je_boys
   localparam logic [5:0] CM0 = 6'd8;
   localparam int REGISTERS = 24;
 
-  // the asymptotic branch holds a context for about 85 cycles, so three are needed for one quartet in 40
-  localparam int CONTEXTS = 3;
+  // The asymptotic branch holds a context for about 85 cycles, so two lanes need three contexts for one quartet
+  // in 40. One lane has 100 cycles a quartet and takes one context.
+  localparam int CONTEXTS = je_pkg::LANES == 1 ? 1 : 3;
 
   localparam logic [5:0] TAYLOR_ENTRY = 6'd0;
   localparam logic [5:0] ASYMPTOTIC_ENTRY = 6'd32;

@@ -45,8 +45,8 @@ module je_recursion
   } word_t;
 
   initial begin
-    assert (LANES == 2)
-    else $error("the recursion schedule is written for two lanes");
+    assert (LANES == 1 || LANES == 2)
+    else $error("the recursion has schedules for one and two lanes only");
   end
 
   function automatic logic [4:0] level_entry(input logic [2:0] level, input logic [5:0] index);
@@ -58,18 +58,28 @@ module je_recursion
   endfunction
 
   // row fetch
-  logic        fetch_busy;
-  logic [2:0]  fetch_order;
-  logic        fetch_region;
-  logic [5:0]  fetch_row;
-  logic [31:0] seed_zero [2];
+  localparam int ROW_BITS = LANES == 1 ? 7 : 6;
 
-  recursion_row_t row;
-  step_t          row_step [LANES];
+  logic                  fetch_busy;
+  logic [2:0]            fetch_order;
+  logic                  fetch_region;
+  logic [ROW_BITS - 1:0] fetch_row;
+  logic [ROW_BITS - 1:0] fetch_rows;
+  logic [31:0]           seed_zero [2];
 
-  assign row = recursion_row(fetch_order, fetch_row);
-  assign row_step[0] = row.first;
-  assign row_step[1] = row.second;
+  step_t row_step [LANES];
+
+  if (LANES == 1) begin : g_one_lane
+    assign row_step[0] = recursion_step(7'(fetch_row));
+    assign fetch_rows = recursion_steps(fetch_order);
+  end else begin : g_two_lanes
+    recursion_row_t row;
+
+    assign row = recursion_row(fetch_order, fetch_row);
+    assign row_step[0] = row.first;
+    assign row_step[1] = row.second;
+    assign fetch_rows = recursion_rows(fetch_order);
+  end
 
   logic      operand_valid [LANES];
   tag_t      operand_tag [LANES];
@@ -80,7 +90,7 @@ module je_recursion
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_busy <= 1'b0;
-      fetch_row <= 6'd0;
+      fetch_row <= '0;
       operand_last <= 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         operand_valid[lane] <= 1'b0;
@@ -89,10 +99,10 @@ module je_recursion
       operand_last <= 1'b0;
       if (start && order != 3'd0) begin
         fetch_busy <= 1'b1;
-        fetch_row <= 6'd0;
+        fetch_row <= '0;
       end else if (fetch_busy) begin
-        fetch_row <= fetch_row + 6'd1;
-        if (fetch_row == recursion_rows(fetch_order) - 6'd1) begin
+        fetch_row <= fetch_row + 1'b1;
+        if (fetch_row == fetch_rows - 1'b1) begin
           fetch_busy <= 1'b0;
           operand_last <= 1'b1;
         end
@@ -130,11 +140,11 @@ module je_recursion
   logic [31:0] result [LANES];
 
   // operand select
-  logic [4:0]  read_entry [4];
-  logic [31:0] read_data [4];
-  logic [1:0]  level_write;
-  logic [4:0]  level_write_entry [2];
-  logic [31:0] level_write_value [2];
+  logic [4:0]       read_entry [2 * LANES];
+  logic [31:0]      read_data [2 * LANES];
+  logic [LANES-1:0] level_write;
+  logic [4:0]       level_write_entry [LANES];
+  logic [31:0]      level_write_value [LANES];
 
   function automatic logic producer_match(input tag_t producer, input logic region_now, input logic [2:0] level,
                                           input logic [5:0] index);
@@ -179,24 +189,21 @@ module je_recursion
         default: direction_value = z;
       endcase
 
+      first_value = read_data[2 * lane];
+      second_value = read_data[2 * lane + 1];
+      for (int producer = LANES - 1; producer >= 0; producer--) begin
+        if (producer_match(flight[FLIGHT][producer], operand_tag[lane].region, source_level, operand_info[lane].first)) begin
+          first_value = result[producer];
+        end
+        if (producer_match(flight[FLIGHT][producer], operand_tag[lane].region, source_level, operand_info[lane].second)) begin
+          second_value = result[producer];
+        end
+      end
       if (operand_info[lane].first == 6'd0) begin
         first_value = seed_value;
-      end else if (producer_match(flight[FLIGHT][0], operand_tag[lane].region, source_level, operand_info[lane].first)) begin
-        first_value = result[0];
-      end else if (producer_match(flight[FLIGHT][1], operand_tag[lane].region, source_level, operand_info[lane].first)) begin
-        first_value = result[1];
-      end else begin
-        first_value = read_data[2 * lane];
       end
-
       if (operand_info[lane].second == 6'd0) begin
         second_value = seed_value;
-      end else if (producer_match(flight[FLIGHT][0], operand_tag[lane].region, source_level, operand_info[lane].second)) begin
-        second_value = result[0];
-      end else if (producer_match(flight[FLIGHT][1], operand_tag[lane].region, source_level, operand_info[lane].second)) begin
-        second_value = result[1];
-      end else begin
-        second_value = read_data[2 * lane + 1];
       end
 
     end
@@ -243,7 +250,10 @@ module je_recursion
     end
   end
 
-  je_level_file u_level_file (
+  je_level_file #(
+    .WRITE_PORTS (LANES),
+    .READ_PORTS  (2 * LANES)
+  ) u_level_file (
     .clk              (clk),
     .scan_en          (scan_en),
     .write_next       (level_write),
@@ -274,15 +284,29 @@ module je_recursion
     end
   end
 
+  // The slots take two results a cycle. With one lane the second input is tied off as idle.
+  tag_t        arrival [2];
+  logic [31:0] arrival_value [2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_arrival
+    if (lane < LANES) begin : g_lane
+      assign arrival[lane] = flight[FLIGHT][lane];
+      assign arrival_value[lane] = result[lane];
+    end else begin : g_idle
+      assign arrival[lane] = '0;
+      assign arrival_value[lane] = 32'd0;
+    end
+  end
+
   // Each result joins the slot of its word or takes a free one. Both halves of a word can arrive together,
   // and a complete word is written from its slot in the next cycle.
   logic [1:0] free_first;
   logic [1:0] free_second;
   logic       free_found [2];
-  logic       incoming [LANES];
-  logic       matched [LANES];
-  logic [1:0] match_slot [LANES];
-  logic [1:0] target [LANES];
+  logic       incoming [2];
+  logic       matched [2];
+  logic [1:0] match_slot [2];
+  logic [1:0] target [2];
   logic       together;
 
   always_comb begin
@@ -299,20 +323,20 @@ module je_recursion
       end
     end
 
-    for (int lane = 0; lane < LANES; lane++) begin
-      incoming[lane] = flight[FLIGHT][lane].valid && flight[FLIGHT][lane].bank;
+    for (int lane = 0; lane < 2; lane++) begin
+      incoming[lane] = arrival[lane].valid && arrival[lane].bank;
       matched[lane] = 1'b0;
       match_slot[lane] = 2'd0;
       for (int entry = 0; entry < SLOTS; entry++) begin
-        if (slot[entry].valid && !taken[entry] && slot[entry].region == flight[FLIGHT][lane].region
-            && slot[entry].word == flight[FLIGHT][lane].index[5:1]) begin
+        if (slot[entry].valid && !taken[entry] && slot[entry].region == arrival[lane].region
+            && slot[entry].word == arrival[lane].index[5:1]) begin
           matched[lane] = 1'b1;
           match_slot[lane] = 2'(entry);
         end
       end
     end
-    together = incoming[0] && incoming[1] && flight[FLIGHT][0].region == flight[FLIGHT][1].region
-               && flight[FLIGHT][0].index[5:1] == flight[FLIGHT][1].index[5:1];
+    together = incoming[0] && incoming[1] && arrival[0].region == arrival[1].region
+               && arrival[0].index[5:1] == arrival[1].index[5:1];
 
     target[0] = matched[0] ? match_slot[0] : free_first;
     if (matched[1]) begin
@@ -333,27 +357,27 @@ module je_recursion
       if (taken[entry]) begin
         slot_next[entry].valid = 1'b0;
       end
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < 2; lane++) begin
         if (incoming[lane] && target[lane] == 2'(entry)) begin
           if (!matched[lane] && !(lane == 1 && together)) begin
             slot_next[entry].valid = 1'b1;
-            slot_next[entry].region = flight[FLIGHT][lane].region;
-            slot_next[entry].word = flight[FLIGHT][lane].index[5:1];
-            slot_next[entry].lone = flight[FLIGHT][lane].lone;
+            slot_next[entry].region = arrival[lane].region;
+            slot_next[entry].word = arrival[lane].index[5:1];
+            slot_next[entry].lone = arrival[lane].lone;
             slot_next[entry].low = 1'b0;
             slot_next[entry].high = 1'b0;
             // term 0 of the tensor is the seed itself
-            if (flight[FLIGHT][lane].index == 6'd1) begin
+            if (arrival[lane].index == 6'd1) begin
               slot_next[entry].low = 1'b1;
-              slot_next[entry].data[31:0] = seed_zero[flight[FLIGHT][lane].region];
+              slot_next[entry].data[31:0] = seed_zero[arrival[lane].region];
             end
           end
-          if (flight[FLIGHT][lane].index[0]) begin
+          if (arrival[lane].index[0]) begin
             slot_next[entry].high = 1'b1;
-            slot_next[entry].data[63:32] = result[lane];
+            slot_next[entry].data[63:32] = arrival_value[lane];
           end else begin
             slot_next[entry].low = 1'b1;
-            slot_next[entry].data[31:0] = result[lane];
+            slot_next[entry].data[31:0] = arrival_value[lane];
           end
         end
       end
@@ -439,7 +463,7 @@ module je_recursion
 
 `ifndef SYNTHESIS
   // A step issues no earlier than six cycles after each producer. It issues later than six cycles after its
-  // last producer only while both multiply-adds issue other steps in every cycle between.
+  // last producer only while every multiply-add issues other steps in every cycle between.
   localparam longint LOOP = 64'(FMA32_STAGES) + 64'd1;
   longint cycle;
   longint last_gap;
@@ -463,8 +487,10 @@ module je_recursion
         operand_quartet[lane] <= start ? quartet + 1 : quartet;
         issue_quartet[lane] <= operand_quartet[lane];
       end
-      if (!(issue_tag[0].valid && issue_tag[1].valid)) begin
-        last_gap <= cycle;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!issue_tag[lane].valid) begin
+          last_gap <= cycle;
+        end
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (issue_tag[lane].valid) begin

@@ -109,25 +109,34 @@ module je_setup
     FINISHED
   } context_state_t;
 
-  context_state_t [1:0]  state;
-  quartet_tag_t [1:0]    tag;
-  logic                  fill;
-  logic                  drain;
+  // One context keeps up with a single lane. Two lanes need a second to cover the latency of a quartet.
+  localparam int CONTEXTS = je_pkg::LANES == 1 ? 1 : 2;
 
-  logic [1:0]                  start;
-  logic [1:0]                  busy;
-  logic [1:0][5:0]             fetch_pc;
-  instruction_t [1:0]          fetch_instruction;
-  logic [1:0][4:0][31:0]       external_operand;
-  logic [1:0][REGISTERS-1:0]   load_enable;
-  logic [REGISTERS-1:0][31:0]  load_data;
-  logic [1:0][REGISTERS-1:0][31:0] registers;
-  logic                        accept;
-  logic                        release_result;
+  context_state_t [CONTEXTS-1:0] state;
+  quartet_tag_t [CONTEXTS-1:0]   tag;
+  logic                          fill;
+  logic                          drain;
+  logic                          fill_context;
+  logic                          drain_context;
 
-  assign job_ready = state[fill] == EMPTY;
+  logic [CONTEXTS-1:0]                      start;
+  logic [CONTEXTS-1:0]                      busy;
+  logic [CONTEXTS-1:0][5:0]                 fetch_pc;
+  instruction_t [CONTEXTS-1:0]              fetch_instruction;
+  logic [CONTEXTS-1:0][4:0][31:0]           external_operand;
+  logic [CONTEXTS-1:0][REGISTERS-1:0]       load_enable;
+  logic [REGISTERS-1:0][31:0]               load_data;
+  logic [CONTEXTS-1:0][REGISTERS-1:0][31:0] registers;
+  logic                                     accept;
+  logic                                     release_result;
+
+  // with one context both pointers stay at 0
+  assign fill_context = CONTEXTS > 1 && fill;
+  assign drain_context = CONTEXTS > 1 && drain;
+
+  assign job_ready = state[fill_context] == EMPTY;
   assign accept = job_valid && job_ready;
-  assign result_valid = state[drain] == FINISHED;
+  assign result_valid = state[drain_context] == FINISHED;
   assign release_result = result_valid && result_ready;
 
   always_comb begin
@@ -139,13 +148,13 @@ module je_setup
     load_data[QZ[3:0]] = job.qz;
     load_data[Q[3:0]] = job.q;
     if (accept) begin
-      start[fill] = !job.tag.marker;
-      load_enable[fill][3:0] = 4'hF;
+      start[fill_context] = !job.tag.marker;
+      load_enable[fill_context][3:0] = 4'hF;
     end
   end
 
   always_comb begin
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
       fetch_instruction[c] = program_word(fetch_pc[c]);
       external_operand[c][0] = slot_px[tag[c].slot];
       external_operand[c][1] = slot_py[tag[c].slot];
@@ -157,21 +166,21 @@ module je_setup
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      state <= {EMPTY, EMPTY};
+      state <= {CONTEXTS{EMPTY}};
       fill <= 1'b0;
       drain <= 1'b0;
     end else begin
-      for (int c = 0; c < 2; c++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
         if (state[c] == RUNNING && !busy[c]) begin
           state[c] <= FINISHED;
         end
       end
       if (accept) begin
-        state[fill] <= job.tag.marker ? FINISHED : RUNNING;
+        state[fill_context] <= job.tag.marker ? FINISHED : RUNNING;
         fill <= !fill;
       end
       if (release_result) begin
-        state[drain] <= EMPTY;
+        state[drain_context] <= EMPTY;
         drain <= !drain;
       end
     end
@@ -179,11 +188,12 @@ module je_setup
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      tag[fill] <= job.tag;
+      tag[fill_context] <= job.tag;
     end
   end
 
   je_fp_engine #(
+    .CONTEXTS      (CONTEXTS),
     .REGISTERS     (REGISTERS),
     .EXTERNALS     (5),
     .SEED_REGISTER (int'(YR))
@@ -195,7 +205,7 @@ module je_setup
     .start_pc          (6'd0),
     .start_instruction (program_word(6'd0)),
     .start_level       (job.tag.l_bra + job.tag.l_ket),
-    .external_ready    (2'b11),
+    .external_ready    ('1),
     .busy              (busy),
     .fetch_pc          (fetch_pc),
     .fetch_instruction (fetch_instruction),
@@ -206,11 +216,11 @@ module je_setup
   );
 
   // the Boys branch and grid point of each context follow T, one cycle behind
-  logic [1:0]      taylor;
-  logic [1:0][5:0] grid;
+  logic [CONTEXTS-1:0]      taylor;
+  logic [CONTEXTS-1:0][5:0] grid;
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
       if (state[c] == RUNNING) begin
         taylor[c] <= below_limit(registers[c][T]);
         grid[c] <= grid_index(registers[c][T]);
@@ -218,14 +228,14 @@ module je_setup
     end
   end
 
-  assign result.tag = tag[drain];
-  assign result.taylor = taylor[drain];
-  assign result.grid = grid[drain];
-  assign result.x = registers[drain][X];
-  assign result.y = registers[drain][Y];
-  assign result.z = registers[drain][Z];
-  assign result.t = registers[drain][T];
-  assign result.rho = registers[drain][RHO];
-  assign result.w0 = registers[drain][W0];
+  assign result.tag = tag[drain_context];
+  assign result.taylor = taylor[drain_context];
+  assign result.grid = grid[drain_context];
+  assign result.x = registers[drain_context][X];
+  assign result.y = registers[drain_context][Y];
+  assign result.z = registers[drain_context][Z];
+  assign result.t = registers[drain_context][T];
+  assign result.rho = registers[drain_context][RHO];
+  assign result.w0 = registers[drain_context][W0];
 
 endmodule

@@ -21,6 +21,7 @@ parser.add_argument("--pairs", type=int, default=40)
 parser.add_argument("--kets", type=int, default=4)
 parser.add_argument("--pairs-per-batch", type=int, default=3)
 parser.add_argument("--class", dest="klass", choices=sorted(CLASSES))
+parser.add_argument("--lanes", type=int, help="lanes of the slice, by default those of the package")
 parser.add_argument("--out", default=".")
 arguments = parser.parse_args()
 
@@ -57,7 +58,7 @@ for number in range(arguments.pairs):
     pair = host.random_bra(generator, shell[0], shell[1], number).pair()
     header = packets.header_word(packets.bra_pair_header(pair))
     e_words = packets.pack_values(pair.e_values)
-    result = slice_model.contract_pair(pair, kets, table, header=header, e_words=e_words)
+    result = slice_model.contract_pair(pair, kets, table, arguments.lanes, header=header, e_words=e_words)
 
     # one record a contracted quartet; a marker closes a pair whose last ket is skipped or that has none
     records = []

@@ -324,15 +324,21 @@ module tb_je_slice_back;
     end
   end
 
-  // with two lanes the dealing order never meets a sum still in the adder, and density words come ahead
+  // the dealing order never meets a sum still in the adder, and density words come ahead
   int stalls = 0;
   int density_waits = 0;
 
   always_ff @(posedge clk) begin
-    if (rst_n && je_pkg::LANES == 2) begin
-      if ((dut.u_contraction.product_valid[0] && dut.u_contraction.hazard[0])
-          || (dut.u_contraction.product_issue[0] && dut.u_contraction.product_valid[1]
-              && !dut.u_contraction.product_issue[1])) begin
+    if (rst_n) begin
+      logic held;
+      held = dut.u_contraction.product_valid[0] && dut.u_contraction.hazard[0];
+      for (int lane = 1; lane < je_pkg::LANES; lane++) begin
+        if (dut.u_contraction.product_issue[0] && dut.u_contraction.product_valid[lane]
+            && !dut.u_contraction.product_issue[lane]) begin
+          held = 1'b1;
+        end
+      end
+      if (held) begin
         stalls <= stalls + 1;
       end
     end

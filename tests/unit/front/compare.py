@@ -4,12 +4,14 @@ from pathlib import Path
 folder = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(".")
 log = folder / (sys.argv[2] if len(sys.argv) > 2 else "sim.log")
 check_returns = len(sys.argv) > 3 and sys.argv[3] == "returns"
+rate_limit = float(sys.argv[4]) if len(sys.argv) > 4 else None
 
 NAMES = ["x", "y", "z", "seed0", "seed1", "seed2", "seed3", "seed4", "l_bra", "l_ket", "buffer", "address", "slot",
          "first", "last", "contract"]
 
 expected = [[int(field, 16) for field in line.split()] for line in (folder / "records.txt").read_text().splitlines()]
 observed = []
+record_cycles = []
 words = []
 returns = []
 finished = False
@@ -20,6 +22,7 @@ for line in log.read_text().splitlines():
         continue
     if fields[0] == "RESET":
         observed = []
+        record_cycles = []
         returns = []
         words = []
     elif fields[0] == "RECORD":
@@ -29,6 +32,7 @@ for line in log.read_text().splitlines():
         values += [(seeds >> (32 * n)) & 0xFFFFFFFF for n in range(5)]
         values += [-1 if "x" in value else int(value) for value in fields[6:14]]
         observed.append(values)
+        record_cycles.append(int(fields[1]))
     elif fields[0] == "HERMITE":
         if fields[2] == "1":
             words = []
@@ -77,6 +81,25 @@ if check_returns:
     if len(returns) > len(expected_returns):
         print("%d returns more than expected" % (len(returns) - len(expected_returns)))
         failed += 1
+
+# cycles per quartet of each L = 4 class, from its first record to its last
+if rate_limit is not None:
+    stamps = {}
+    for want, cycle in zip(expected, record_cycles):
+        if want[15] and want[16] == 4:
+            stamps.setdefault((want[8], want[9]), []).append(cycle)
+    if not stamps:
+        print("no L = 4 quartets to time")
+        failed += 1
+    for l_bra, l_ket in sorted(stamps):
+        times = stamps[(l_bra, l_ket)]
+        rate = (times[-1] - times[0]) / max(len(times) - 1, 1)
+        print("class (%d,%d) cycles per quartet %.2f over %d quartets" % (l_bra, l_ket, rate, len(times)))
+        if rate > rate_limit:
+            print("class (%d,%d) slower than %g cycles per quartet" % (l_bra, l_ket, rate_limit))
+            failed += 1
+        else:
+            passed += 1
 
 if not finished:
     print("simulation did not finish")

@@ -10,6 +10,7 @@ parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--batches", type=int, default=4)
 parser.add_argument("--reset", action="store_true")
 parser.add_argument("--rate", choices=["near", "far"])
+parser.add_argument("--lanes", type=int, help="lanes of the slice, by default those of the package")
 parser.add_argument("--out", default=".")
 arguments = parser.parse_args()
 
@@ -66,7 +67,7 @@ def send_pair(pair, kets, buffer, expect=True):
     pair_records[0][13] = 1
     pair_records[-1][14] = 1
     records.extend(pair_records)
-    result = slice_model.contract_pair(pair, kets, table)
+    result = slice_model.contract_pair(pair, kets, table, arguments.lanes)
     returns.append(result.return_words)
 
 
