@@ -252,8 +252,7 @@ Boys table
 
 The data words are table words 0 to 255 in order. Word ``4g + i`` holds
 ``F_2i(g / 4)`` in bits 31:0 and ``F_(2i+1)(g / 4)`` in bits 63:32, as
-FP32, for grid points ``g`` = 0 to 47 and ``i`` = 0 to 3. Words 192 to
-255 are not read. The table is written into all six slices. After power-up
+FP32, for grid points ``g`` = 0 to 63 and ``i`` = 0 to 3. The table is written into all six slices. After power-up
 the host must load it before the first ket batch.
 
 Ket batch

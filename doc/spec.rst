@@ -50,7 +50,10 @@ The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
 (``scan_en`` = 1, ``test_mode`` = 1, every clock at 100 MHz).
 
 The sizing parameter ``LANES`` (lanes per slice) is a constant of the
-package ``je_pkg`` and is never overridden on an instance. It is 2.
+package ``je_pkg`` and is never overridden on an instance. It is 1. The
+first synthesis gave 90,029 cells a slice at two lanes and 57,838 at one,
+and one lane brings six slices and the top nearest the planned 300,000
+cells (the first synthesis record in ``runs/`` gives the figures).
 
 Arithmetic
 ----------
@@ -385,13 +388,12 @@ Boys evaluator
 ~~~~~~~~~~~~~~
 
 The table holds ``F_j(T0)`` for ``j`` = 0 to 7 at the grid points ``T0 =
-g / 4``, ``g`` = 0 to 47. Word ``4g + i`` holds ``F_2i`` in bits 31:0 and
-``F_(2i+1)`` in bits 63:32. Words 192 to 255 are not read. For ``T <
-11.875`` (false for a NaN):
+g / 4``, ``g`` = 0 to 63. Word ``4g + i`` holds ``F_2i`` in bits 31:0 and
+``F_(2i+1)`` in bits 63:32. For ``T < 15.875`` (false for a NaN):
 
 .. code-block:: text
 
-   g  = floor(4 T + 0.5), limited to 0 to 47
+   g  = floor(4 T + 0.5), limited to 0 to 63
    T0 = g / 4 (exact)
    d  = fma32(T, 1.0, T0, 1) with the addend negated
    d1 = mul32(d, -1.0);  d2 = mul32(d, -0.5);  d3 = mul32(d, 0xBEAAAAAB)
@@ -401,7 +403,7 @@ g / 4``, ``g`` = 0 to 47. Word ``4g + i`` holds ``F_2i`` in bits 31:0 and
       F[m] = fma32(u, d1, f[m], 1)
 
 where ``f[j]`` is the table value ``F_j(T0)`` of grid point ``g``. For
-``T`` at or above 11.875 the asymptotic form is used:
+``T`` at or above 15.875 the asymptotic form is used:
 
 .. code-block:: text
 
@@ -412,9 +414,14 @@ where ``f[j]`` is the table value ``F_j(T0)`` of grid point ``g``. For
       c      = mul32(y2, m + 0.5)
       F[m+1] = mul32(F[m], c)
 
-The seeds are ``seed[n] = mul32(w[n], F[n])`` for ``n`` = 0 to ``L``. The
-table's grid and its four Taylor terms give about 1e-5 relative accuracy;
-a finer grid needs a larger table.
+The seeds are ``seed[n] = mul32(w[n], F[n])`` for ``n`` = 0 to ``L``.
+
+The grid and its four Taylor terms hold ``F_m`` to about 6e-6 relative
+error. The asymptotic form leaves out the ``exp(-T)`` terms, which matter
+most for ``F_4`` just above the switch. The grid fills the 256-word table,
+so the switch cannot move higher without a larger table or a coarser
+grid. The reference model's documentation gives the measured accuracy of
+the Cartesian results in each range.
 
 Recursion
 ~~~~~~~~~
@@ -452,8 +459,8 @@ H(L_ket)``, both in canonical order. Each product is
 where ``b + k`` adds the two Hermite indices component by component. The
 products of a pair are accumulated in FP64 partial sums ``S[b][r]`` with
 ``r`` below ``m = ceil(LANES * S / NB)`` and ``S`` = 4, the stages of the
-FP64 adder: for ``LANES`` = 2, ``m`` is 8 for ``NB`` = 1, 2 for ``NB`` = 4
-and 1 otherwise. The sums start at +0 when the pair starts. Within a
+FP64 adder: ``m`` is 4 for ``NB`` = 1 and 1 otherwise with one lane, and
+8 for ``NB`` = 1, 2 for ``NB`` = 4 and 1 otherwise with two. The sums start at +0 when the pair starts. Within a
 quartet the products are taken with ``k`` outer and ``b`` inner, and
 product ``(b, k)`` is added to ``S[b][kappa mod m]``:
 
@@ -797,12 +804,17 @@ spine.
 Throughput
 ----------
 
-A slice sustains one primitive quartet of ``L`` = 4 every 50 cycles for
-every class, with ``LANES`` = 2: the lanes take two products a cycle
-through quartet, pair and batch switches. The (2, 2) class has 100
-products and sets the rate. Setup, Boys evaluation, recursion and window
-load of later quartets run ahead of the contraction, and the next pair's
-descriptor waits in the slice.
+A slice sustains one primitive quartet of ``L`` = 4 every ``100 /
+LANES`` cycles for every class: 100 cycles with one lane, 50 with two. The
+lanes take ``LANES`` products a cycle through quartet, pair and batch
+switches. The (2, 2) class has 100 products and sets the rate. Setup, Boys
+evaluation, recursion and window load of later quartets run ahead of the
+contraction, and the next pair's descriptor waits in the slice.
+
+With one lane each front-end engine runs one quartet context, and the
+recursion issues one step a cycle. With two lanes the setup engine runs
+two contexts and the Boys engine three, so that their latency of about 85
+cycles still gives a quartet in under 50.
 
 Clocks and clock trees
 ----------------------

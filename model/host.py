@@ -9,7 +9,7 @@ from model import hermite
 from model.fp import f32_bits
 from model.packets import BraPair, Ket, pack
 
-GRID_POINTS = 48
+GRID_POINTS = 64
 TABLE_ORDERS = 8
 TABLE_WORDS = 256
 

@@ -10,8 +10,8 @@ from model.packets import bra_pair_header, header_word, pack_values
 
 ADDER_STAGES = 4
 MAX_L = 4
-ASYMPTOTIC_LIMIT = Fraction(95, 8)
-GRID_POINTS = 48
+ASYMPTOTIC_LIMIT = Fraction(127, 8)
+GRID_POINTS = 64
 
 RSQRT_MAGIC = 0x5F3759DF
 HALF = 0x3F000000

@@ -1,7 +1,7 @@
 package je_pkg;
 
   // sizing
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   // arithmetic pipeline depths
   localparam int FMA32_STAGES = 5;

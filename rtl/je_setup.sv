@@ -77,10 +77,10 @@ module je_setup
     if (value[31]) begin
       return !(value[30:23] == 8'hFF && value[22:0] != 23'd0);
     end
-    return value < 32'h413E0000;
+    return value < 32'h417E0000;
   endfunction
 
-  // g = floor(4 T + 0.5) limited to 0 .. 47, from the top bits of the mantissa, which hold floor(8 T)
+  // g = floor(4 T + 0.5) limited to 0 .. 63, from the top bits of the mantissa, which hold floor(8 T)
   function automatic logic [5:0] grid_index(input logic [31:0] value);
     logic [23:0] mantissa;
     logic [7:0]  eighths;
@@ -100,7 +100,7 @@ module je_setup
     if (value[31]) begin
       return 6'd0;
     end
-    return rounded > 8'd47 ? 6'd47 : rounded[5:0];
+    return rounded > 8'd63 ? 6'd63 : rounded[5:0];
   endfunction
 
   typedef enum logic [1:0] {

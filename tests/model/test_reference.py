@@ -28,7 +28,7 @@ def s_integral(first, second, third, fourth):
 
 class ReferenceItself(unittest.TestCase):
     def test_boys(self):
-        for T in (0.0, 0.3, 2.0, 11.0, 11.875, 17.5, 29.9, 30.0, 45.0):
+        for T in (0.0, 0.3, 2.0, 11.0, 11.875, 15.875, 17.5, 29.9, 30.0, 45.0):
             values = reference.boys_function(4, T)
             for m in range(5):
                 exact = float(host.boys_exact(m, Decimal(T), 30))
@@ -101,14 +101,14 @@ class EngineAgainstReference(unittest.TestCase):
         return worst
 
     def test_table_range(self):
-        self.assertLess(self.worst_error(0.0, 11.8, 21), 1e-5)
+        self.assertLess(self.worst_error(0.0, 15.8, 21), 1e-5)
 
     def test_far_range(self):
         self.assertLess(self.worst_error(20.0, 40.0, 22), 1e-5)
 
     def test_near_switch(self):
-        # the asymptotic form drops exp(-T) terms, which costs up to 5e-3 in F_4 just above 11.875
-        self.assertLess(self.worst_error(11.875, 13.0, 23), 1e-3)
+        # the asymptotic form drops exp(-T) terms, which costs most in F_4 just above the switch
+        self.assertLess(self.worst_error(15.875, 17.0, 23), 1e-3)
 
     def test_bad_input_is_seen(self):
         bra = host.random_bra(random.Random(24), 1, 0, 1)

@@ -72,12 +72,12 @@ class Boys(unittest.TestCase):
         self.assertEqual(slice_model.boys(f32_bits(0.125), 0, TABLE).g, 1)
         self.assertEqual(slice_model.boys(0x3DFFFFFF, 0, TABLE).g, 0)
         self.assertEqual(slice_model.boys(f32_bits(11.8), 0, TABLE).g, 47)
-        self.assertEqual(slice_model.boys(0x413DFFFF, 0, TABLE).g, 47)
+        self.assertEqual(slice_model.boys(0x417DFFFF, 0, TABLE).g, 63)
         self.assertEqual(slice_model.boys(f32_bits(-1.0), 0, TABLE).g, 0)
 
     def test_branch(self):
-        self.assertFalse(slice_model.boys(0x413DFFFF, 2, TABLE).asymptotic)
-        self.assertTrue(slice_model.boys(f32_bits(11.875), 2, TABLE).asymptotic)
+        self.assertFalse(slice_model.boys(0x417DFFFF, 2, TABLE).asymptotic)
+        self.assertTrue(slice_model.boys(f32_bits(15.875), 2, TABLE).asymptotic)
         self.assertTrue(slice_model.boys(0x7F800000, 2, TABLE).asymptotic)
         nan = slice_model.boys(FP32_NAN, 2, TABLE)
         self.assertTrue(nan.asymptotic)
@@ -87,7 +87,8 @@ class Boys(unittest.TestCase):
         self.assertEqual(slice_model.table_value(TABLE, 0, 0), 0x3F800000)
         self.assertEqual(slice_model.table_value(TABLE, 0, 1), 0x3EAAAAAB)
         self.assertEqual(slice_model.table_value(TABLE, 3, 7), TABLE[15] >> 32)
-        self.assertEqual(TABLE[192:], [0] * 64)
+        self.assertEqual(len(TABLE), 256)
+        self.assertNotEqual(TABLE[255], 0)
 
     def test_taylor_accuracy(self):
         worst = 0
