@@ -1,0 +1,123 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set cell_lefs {}
+foreach vt {L R SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+proc corner_libs {corner} {
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
+                   SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib} {
+      lappend libs $::platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % ${vt}_$corner] $group]
+    }
+  }
+  return $libs
+}
+
+proc read_libraries {{corner SS}} {
+  foreach lib [concat [corner_libs $corner] $::macro_libs] {
+    read_liberty $lib
+  }
+}
+
+# standard-cell area once every flop is a scan flop, taps left out
+proc scan_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    if {[regexp {^([A-Z]+x\d+)_ASAP7_75t_(\w+)$} [$master getName] -> base vt] && [dict exists $::flop_scan_map $base]} {
+      set master [[ord::get_db] findMaster [dict get $::flop_scan_map $base]_ASAP7_75t_$vt]
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  return $area
+}
+
+proc read_physical_libraries {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+}
+
+# rows, sites and tracks
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# slice outline
+set slice_utilization 58.0
+set slice_utilization_tolerance 1.0
+set slice_aspect [expr {2.0 / 3.0}]
+set slice_core_margin 0.540
+# Outline steps of 1.728 um are whole multiples of the site and of the M5 and M7 pitches, so every copy of the slice, mirrored or not, keeps its pins on the top's tracks.
+set slice_outline_step 1.728
+# set at RTL freeze, and left empty the outline follows from the netlist and the utilization
+set slice_width ""
+set slice_height ""
+
+# macros
+set macro_halo 3.0
+set macro_gap 3.0
+# a strip at half density beside the macro pins keeps room for the hold buffers that their inputs need
+set hold_buffer_strip 4.0
+set hold_buffer_density 50
+
+# top outline
+set slice_channel [expr {6 * $slice_outline_step}]
+set slice_channel_limit 12.0
+set spine_height 40.0
+set spine_utilization 58.0
+set top_core_margin 2.160
+# rows along the north and south edges hold the buffers of ports whose wires run over a slice
+set port_strip 6.480
+set port_buffer BUFx4_ASAP7_75t_L
+
+# scan
+set flop_scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+# ports whose two-flop synchronizers stay out of scan (the slice takes its reset already registered)
+set reset_ports {je_slice {} je_top {rst_n lite_rst_n}}
+set scan_excluded_count {je_slice 0 je_top 4}
+set slice_scan_chains {{clk 8 0}}
+set top_scan_chains {{clk 4 48} {lite_clk 1 52}}
+
+# routing layers
+set slice_signal_layers M2-M6
+set slice_clock_layers M4-M6
+set slice_supply_layer M6
+set slice_pin_layer M5
+set top_signal_layers M2-M7
+set top_clock_layers M4-M7
+set top_supply_layer M9
+set top_side_pin_layers {M4 M6}
+set top_crossing_layer M7
+
+# power grid
+set rail_width 0.018
+set strap_m5 {0.120 5.400 0.300}
+set strap_m6 {0.288 5.400 0.513}
+set strap_m8 {1.600 20.000 2.000}
+set strap_m9 {1.600 20.000 2.000}
+# Vias under the mesh get a wider cut pitch, because pdngen's default arrays break the V6 to V8 spacing rules.
+set mesh_cut_pitch 0.114
+
+# placement
+set place_density 0.66
+set place_threads 6
