@@ -163,11 +163,16 @@ edges on every other rising edge of ``clk``. Paths between the two clocks
 are timed as synchronous. In shift mode both clocks run at 100 MHz.
 
 Each stream and AXI4-Lite input lands on a register, and each such
-output is driven by one. The exception is the ready of each slave
-channel (``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``), which is a register gated by the synchronized reset
-of its domain. The reset pins reach only their synchronizers, within one
-``clk`` period of wire.
+output is driven by one. The stream registers stand next to the west and
+east pins. The slices lie between the north pins and the spine, so the
+AXI4-Lite registers stand at the north edge of the spine, about 140 um
+from their pins, and the 954 ps left inside the block covers that wire.
+The ready of each slave channel is a register gated by reset:
+``s_axis_tready`` by the synchronized core reset, and ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` by the synchronized
+``lite_rst_n`` and by a ``lite_clk`` copy of the synchronized core reset.
+The reset pins reach only their synchronizers, within one ``clk`` period
+of wire.
 
 Scan chain ``8i + c`` is chain ``c`` of slice ``i`` for chains 0 to 47.
 Chains 48 to 51 hold the top's ``clk`` flops and chain 52 its
@@ -252,8 +257,10 @@ Boys table
 
 The data words are table words 0 to 255 in order. Word ``4g + i`` holds
 ``F_2i(g / 4)`` in bits 31:0 and ``F_(2i+1)(g / 4)`` in bits 63:32, as
-FP32, for grid points ``g`` = 0 to 63 and ``i`` = 0 to 3. The table is written into all six slices. After power-up
-the host must load it before the first ket batch.
+FP32, for grid points ``g`` = 0 to 63 and ``i`` = 0 to 3. The table is
+written into all six slices. After power-up the host must load it before
+the first ket batch. The header carries no ``W``, so a table packet is
+checked only by its length of 65 beats.
 
 Ket batch
 ~~~~~~~~~
@@ -287,6 +294,10 @@ values are FP32.
 density of canonical index ``k``, with the normalization, ``1/q`` and
 ``(-1)^(t + u + v)`` applied by the host. A batch without kets has ``W``
 = 1, a ket count of 0 and one zero data word.
+
+A ket with ``L_ket`` from 5 to 7 is read but contributes nothing, because
+each of its quartets has ``L`` above 4. Its record length follows the
+same formula (31, 45 or 63 words), so the records after it are found.
 
 Bra pair
 ~~~~~~~~
@@ -460,8 +471,9 @@ writes. Reads have no side effects.
      - 0
      - RO
      - 0
-     - busy: the queue is not empty, a slice is busy, or the
-       back-transform or the output holds a pair
+     - busy: the queue is not empty, a descriptor is being sent to a
+       slice, a slice is busy, or the collector, the back-transform or
+       the output holds a pair
    * -
      -
      - 1
@@ -497,7 +509,8 @@ writes. Reads have no side effects.
      - 2
      - RW1C
      - 0
-     - ``table_loaded``: the last beat of a Boys table reached the slices
+     - ``table_loaded``: the last beat of a complete Boys table was
+       accepted for broadcast to the slices
    * - 0x010
      - ``IRQ_ENABLE``
      - 2:0
@@ -521,8 +534,9 @@ writes. Reads have no side effects.
      - 0
      - RO
      - 0
-     - slice ``i`` busy: it holds a pair, contracts one or has one waiting
-       to be returned
+     - slice ``i`` busy: one of its two descriptor slots holds a pair,
+       from the pair's first descriptor word until its return has been
+       sent
    * -
      -
      - 1
@@ -540,7 +554,7 @@ writes. Reads have no side effects.
      - 3
      - RO
      - 0
-     - reserved, reads 0
+     - reserved for an FP64 overflow and invalid flag, reads 0
    * -
      -
      - 31:8
@@ -698,7 +712,8 @@ Requests that meet
      - It is held until the queue is empty and all slices are idle, then
        written into all slices. The input stream accepts no beat of it
        after the header, and no later packet, until its last beat has
-       been written. ``table_loaded`` is set then.
+       been accepted for broadcast, and ``table_loaded`` is set then. No
+       slice reads the table before its last word has been written.
    * - Pairs finish in several slices at once
      - The order of the pairs on the output is free (the collector's
        order). The elements of one pair leave in element order.
@@ -707,10 +722,15 @@ Framing errors
 --------------
 
 The stream input checks each packet against its header. A packet that
-fails sets ``framing_error`` once and is discarded from the failing beat
-up to and including the next beat with ``tlast``. When the failing beat
-itself carries ``tlast``, the discard ends on that beat and the next beat
-starts a new packet. Discarded beats are counted in ``BEAT_COUNT``.
+fails sets ``framing_error`` once. A bad header and a bra pair are
+discarded from the failing beat on. A ket batch or Boys table that fails
+on its beat count has already been broadcast in part. Its beats up to and
+including the failing beat are written into the slices, the failing beat
+as the packet's last, and the discard starts with the next beat. The
+discard runs up to and including the next beat with ``tlast``. When the
+failing beat itself carries ``tlast``, nothing more is discarded and the
+next beat starts a new packet. Discarded beats are counted in
+``BEAT_COUNT``.
 
 .. list-table::
    :header-rows: 1
@@ -731,6 +751,9 @@ starts a new packet. Discarded beats are counted in ``BEAT_COUNT``.
    * - ``L_bra`` above 4
      - header
      - As above.
+   * - ``tlast`` on the header beat
+     - header
+     - As above.
    * - ``tlast`` before the last beat that the header gives
      - the beat with ``tlast``
      - A bra pair is dropped and does not enter the queue. A ket batch has
@@ -749,12 +772,14 @@ Undefined results
 The block defines no result for the following inputs, which the host must
 not send. The block does not flag them.
 
-* A bra pair before the first ket batch after a core reset.
+* A bra pair before the first ket batch after a core reset. The block
+  tags it with ket buffer 0.
 * A bra pair whose ``NE`` does not match its ``la`` and ``lb`` as in the
   table of E words above. A pair whose ``1 + W`` exceeds the 128 queue
   words cannot enter the queue and stops the input stream until a
   core reset.
 * A ket batch whose ket count needs more records than its ``W`` words
-  hold, or a ket with ``L_ket`` above 4.
-* Any pair after power-up before a Boys table has been loaded, and after
-  a table load cut short by a framing error or a core reset.
+  hold, so that a record runs past word ``W``.
+* A pair with a quartet of ``L`` at most 4 while no complete table is
+  loaded, which is the case after power-up before the first table and
+  after a table load cut short by a framing error or a core reset.

@@ -11,10 +11,8 @@ pairs, broadcasts ket batches, collects the Hermite J of finished pairs
 and back-transforms it to Cartesian elements on the output stream.
 
 The block is built in ASAP7 for 1.05 GHz at the SS corner (0.63 V,
-100 C). This document is the specification: the packet formats, the
-arithmetic that the reference model repeats bit for bit, every unit and
-its pipeline, the register map, resets, clocks, scan, the floorplan and
-the budgets.
+100 C). What is seen at the block's ports and registers, the packet
+formats included, is specified in the Hemp-JE interface.
 
 Levels and clocks
 -----------------
@@ -99,6 +97,9 @@ The operations are:
      - FP64, ``round(a * b + c)``
 
 The small integer ``k`` is applied exactly before the single rounding.
+The signs ``sa`` and ``sc`` are applied before the zero-sign rule, so
+``fma32(+0, 1.0, +0, 1)`` with both the product and the addend negated
+gives -0.
 
 Hermite indices
 ~~~~~~~~~~~~~~~
@@ -167,192 +168,239 @@ Each slice has two descriptor slots, 0 and 1. Slot ``s`` keeps the pair's
 geometry in flops and its E coefficients in words 64 to 127 of R bank
 ``s``. A slot is taken when the dispatcher sends a descriptor into it and
 is freed when the last E word of its pair has been returned to the
-collector. Three pairs can then be live in a slice (one draining, one
-contracting and one waiting) only if the draining pair's return has
-finished, so a pair's E coefficients are never overwritten before they
-are returned.
-
-The dispatcher keeps a credit count for each slice, two after reset. It
-sends a descriptor only to a slice with a credit and takes one credit;
-the slice returns one with a ``bra_credit`` pulse when it frees a slot.
-Descriptors go to the slices in the order of the queue, to the lowest
-numbered slice with a credit, starting the search after the slice that
-took the last one.
+collector, so a pair's E coefficients are never overwritten before they
+are returned. The dispatcher sends a descriptor only to a slice with a
+free slot, which it tracks with a credit count for each slice.
 
 Boys table loads
 ~~~~~~~~~~~~~~~~
 
-A Boys table packet is held at the dispatcher until the bra queue is
+A Boys table packet is held at the stream input until the bra queue is
 empty and every slice reports itself idle. It is then broadcast, and no
 later packet is taken from the input stream until its last beat is
-broadcast. Each slice also stops its Boys evaluator while a table write
-is in progress, so no quartet mixes two tables. Table contents survive a
-core reset; after power-up the host loads the table before the first
-batch.
+broadcast. Each slice also stops its Boys evaluator from the table's
+header beat until its last word has been written, so no quartet mixes
+two tables. Table contents survive a core reset, and after power-up the
+host loads the table before the first batch.
 
 Input stream
 ------------
 
-The input stream is a 256-bit AXI4-Stream slave. Beat ``n`` of a packet
-holds words ``4n`` to ``4n + 3``, word ``w`` in ``tdata[64w + 63 : 64w]``.
-Every packet starts with a header beat whose word 0 is the header word.
-Words 1 to 3 of the header beat are ignored. The packet's data words
-follow in the next beats, and the unused words of its last beat are
-ignored. The block accepts at most one beat in four cycles.
-
-.. list-table:: Header word
-   :header-rows: 1
-
-   * - Bits
-     - Boys table
-     - Ket batch
-     - Bra pair
-   * - 3:0
-     - kind = 1
-     - kind = 2
-     - kind = 3
-   * - 6:4
-     -
-     -
-     - ``la``
-   * - 10:8
-     -
-     -
-     - ``lb``
-   * - 23:16
-     -
-     - reserved, screening threshold
-     -
-   * - 31:16
-     -
-     -
-     - pair identifier (bits 31:16)
-   * - 39:32
-     -
-     - data words ``W`` (1 to 255)
-     - data words ``W``
-   * - 47:40
-     -
-     - ket count
-     - E words ``NE``
-
-Other bits are zero. A Boys table packet has 64 data beats, which are
-table words 0 to 255 in order.
-
-Ket batch data
-~~~~~~~~~~~~~~
-
-The header word is written to word 0 of the ket buffer and the ``W``
-data words to words 1 to ``W``. Each ket primitive is a record of
-``3 + ceil(H(L_ket) / 2)`` words, the records packed one after another:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Bits 31:0
-     - Bits 63:32
-   * - 0
-     - ``Qx``
-     - ``Qy``
-   * - 1
-     - ``Qz``
-     - ``q``
-   * - 2
-     - ``L_ket`` in bits 2:0, other bits zero
-     - zero
-   * - 3 + i
-     - density ``D[2i]``
-     - density ``D[2i + 1]``, zero past the last
-
-``Q`` is the ket center, ``q`` its exponent. ``D[k]`` is the Hermite
-density of index ``k`` in canonical order, with the ket's normalization,
-its ``1/q`` factor and the Hermite sign ``(-1)^(t + u + v)`` already
-applied by the host. All are FP32.
-
-Bra pair data
-~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Bits 31:0
-     - Bits 63:32
-   * - 0
-     - ``Px``
-     - ``Py``
-   * - 1
-     - ``Pz``
-     - ``p``
-   * - 2
-     - ``Kb``
-     - zero
-   * - 3 + i
-     - E value ``2i``
-     - E value ``2i + 1``, zero past the last
-
-``P`` is the pair's center and ``p = a + b`` its exponent. ``Kb`` is the
-pair's prefactor with ``2 pi^(5/2) / p`` and the Gaussian product factor
-applied. ``L_bra = la + lb`` is at most 4. The E values are FP32 in three
-lists, x then y then z. Each list holds ``E[i][j][t]`` for ``i`` from 0
-to ``la``, ``j`` from 0 to ``lb``, ``t`` from 0 to ``i + j``, in that
-nesting. A list has ``(la + 1)(lb + 1)(2 + la + lb) / 2`` values, and
-``NE = ceil(3 * list / 2)`` words: 12 for a pp pair and 41 for a dd pair.
-``W`` is ``3 + NE``.
-
-Framing errors
-~~~~~~~~~~~~~~
-
-A packet whose kind is not 1 to 3, whose ``W`` is zero or does not agree
-with ``NE`` or the beat count, or whose ``L_bra`` exceeds 4 sets the
-``framing_error`` bit of ``IRQ_STATUS``. The stream input then discards
-beats up to and including the next ``tlast``. A bra pair is checked
-before it enters the queue and is dropped. A ket batch or Boys table whose
-``tlast`` comes early or late has already been broadcast in part; its
-buffer or table contents are then undefined until they are loaded again.
+The input packets, their header word and their framing rules are
+specified in the Hemp-JE interface.
 
 Slice
 -----
 
+The front half of a slice turns each bra pair and ket into a quartet
+record: the ket center differences ``X``, ``Y`` and ``Z``, the seeds
+``R(n)_000`` for ``n`` = 0 to ``L``, and a tag with the slot, the ket
+buffer, the density address, ``L_bra``, ``L_ket`` and the pair's first
+and last marks. The back half builds the tensor from the record,
+contracts it with the ket densities and returns the pair. Units pass
+records by valid and ready and hold one or two records each, so a stall
+holds the units before it without loss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 38 20
+
+   * - Unit
+     - Modules
+     - Function
+     - Memories
+   * - broadcast input
+     - ``je_broadcast_input``
+     - splits broadcast beats into 64-bit words, one a cycle
+     -
+   * - ket store
+     - ``je_ket_store``
+     - ket buffers 0 and 1, written by the broadcast, read for records
+       and densities
+     - 2 x ``fakeram_256x64``
+   * - Boys table
+     - ``je_boys_table``
+     - Taylor table, written by the broadcast
+     - 1 x ``fakeram_256x64``
+   * - descriptor input
+     - ``je_bra_input``
+     - slot geometry in flops, E words to the R banks
+     -
+   * - control
+     - ``je_slice_control``
+     - ket buffer state, ket scan, status word
+     -
+   * - quartet setup
+     - ``je_setup``, ``je_fp_engine``
+     - ``P - Q``, ``rho``, ``T`` and ``w[0]`` on a microcoded FP32 engine
+     -
+   * - Boys evaluator
+     - ``je_boys``, ``je_fp_engine``
+     - ``F_m(T)``, the ``w`` chain and the seeds on a second engine
+     -
+   * - recursion
+     - ``je_recursion``, ``je_level_file``
+     - McMurchie-Davidson steps on ``LANES`` FP32 FMAs
+     -
+   * - R banks
+     - ``je_rbank``
+     - tensors being built and loaded, E words of both slots
+     - 2 x ``fakeregfile_128x64``
+   * - crossbar
+     - ``je_crossbar``
+     - loads a tensor into the R window, selects a term for each lane
+     -
+   * - density fetch
+     - ``je_density_fetch``
+     - reads a record's density words ahead of the lanes
+     -
+   * - lanes
+     - ``je_contraction``, ``je_lane``, ``je_partial_sums``
+     - FP32 products and FP64 partial sums
+     -
+   * - J store
+     - ``je_jstore``
+     - folds the partial sums and queues Hermite J
+     - 1 x ``fakeregfile_64x64``
+   * - drain
+     - ``je_drain``
+     - sends the return of a finished pair
+     -
+
+Broadcast input
+~~~~~~~~~~~~~~~
+
+Every broadcast port is registered in the slice. The broadcast input
+hands word 0 of a beat to the ket store in the next cycle and words 1 to
+3, held in flops, in the three cycles after, so a beat takes the four
+cycles that the broadcast spacing gives it.
+
+The header beat of a ket batch (``broadcast_first``) writes only its
+header word, to address 0 of the buffer that ``broadcast_buffer`` names,
+and hands the ket count and ``W`` to control. Its data words follow from
+address 1. The header beat of a Boys table is also marked
+``broadcast_first`` and writes nothing, and the table's data words go to
+addresses 0 to 255. A word that would land past address 255 is not
+written. After the last word of a ket batch, control marks the buffer
+written. ``table_loading`` is high from a table's header beat until its
+last word has been written.
+
+Ket store
+~~~~~~~~~
+
+Each ket buffer is a single-port ``fakeram_256x64`` and does one access a
+cycle. The request is registered into the macro's inputs, the macro reads
+in the next cycle and its output is registered, so a word returns three
+cycles after its request. The port of a buffer goes, in order of
+priority, to:
+
+1. a broadcast write,
+2. a density read from the density fetch,
+3. a record read from the ket scan.
+
+A record read is granted only in a cycle in which neither of the others
+uses its buffer, and the scan repeats a refused read. A density read
+never meets a write to its buffer, because a buffer is written only after
+every slice has released it.
+
+``ket_read_buffer`` is the buffer select of the density word at the macro
+outputs, one cycle before the word is registered as ``density_data``. It
+is kept as a named register for the screening change (see Later
+changes). Record reads have their own ``record_read_buffer``.
+
+Boys table
+~~~~~~~~~~
+
+The Boys table is one single-port ``fakeram_256x64``. A read is granted
+only in a cycle without a write, and the Boys evaluator requests no read
+while ``table_loading`` is high, so no quartet mixes two tables. Read
+data comes from the macro two cycles after the grant.
+
+Descriptor input and slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Descriptor words arrive one a cycle. Descriptors fill slots 0, 1, 0 and
+so on from reset, and pairs are contracted and released in the same
+order. Words 0 to 3 (the header, ``Px`` and ``Py``, ``Pz`` and ``p``,
+``Kb``) load the slot's flops, each word behind its own clock gate, and
+``bra_buffer`` is kept with the header. Word ``4 + i`` is E word ``i``,
+written to word ``64 + i`` of the R bank of the same number as the slot.
+
+Slice control
+~~~~~~~~~~~~~
+
+For each ket buffer, control keeps whether it is in use, closed and
+written, and counts the pairs of its batch whose contraction has not
+finished. The count rises at a descriptor's first word and falls at
+``pair_contracted``, which the back half pulses once for every pair,
+marker pairs included, in slot order. A buffer is free while it is
+unused, or once it is closed and its count is 0.
+
+The ket scan takes pairs in slot order, each once its descriptor is
+complete and its batch has been written. For each ket it reads record
+words 0 to 2, then keeps the quartet, or skips it when ``L_bra + L_ket``
+is above 4. A record with ``L_ket`` from 5 to 7 is skipped and its length
+follows the record formula (31, 45 or 63 words). The scan of a batch stops
+at the ket count, or when the next record would start past word ``W``. A
+kept quartet is held back one step, until the scan shows whether it is
+the pair's last, so that the last quartet carries ``pair_last``.
+
+A pair with no kept quartet (an empty batch, or every quartet skipped)
+sends one marker. The marker passes setup, the Boys evaluator and the
+back half without arithmetic and ends the pair with its sums at +0. The
+data fields of a marker record are don't-care, and so are the seeds above
+``L`` of a quartet.
+
+The status word is formed here (see Slice ports). Busy means that a
+descriptor slot is held. ``config_clear`` wins over a quartet counted in
+the same cycle.
+
+FP32 engine
+~~~~~~~~~~~
+
+Setup and the Boys evaluator each run a microcoded FP32 engine, which
+is one ``fma32`` pipeline of 5 stages shared by one or more contexts. A
+context is a register file of 32-bit registers, each behind its own
+clock gate, and a program counter. An instruction names sources ``a``,
+``b`` and ``c`` (a register, an external operand or a constant), the
+scale ``k``, negation of the product or the addend, a destination
+register, and a level. An instruction whose level is above the
+quartet's ``L`` is skipped, which takes a cycle of its context but no
+issue.
+
+The oldest context with a ready instruction issues, one instruction a
+cycle. An instruction is ready when none of its sources is the
+destination of an instruction in the operand register or in FMA stages 1
+to 3. A result in stage 4 is forwarded to the FMA input and one in stage 5
+is bypassed into the operand register, so a dependent instruction issues
+5 cycles after its producer. The setup program forms ``0x5F3759DF -
+(bits(s) >> 1)`` as it writes ``s`` back, and that value is not
+forwarded, so its first user issues 6 cycles after the producer.
+
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Function
-     - Memories
-   * - ket store
-     - writes broadcast beats as 64-bit words into a ket buffer, serves
-       ket geometry to setup and density words to the lanes
-     - 2 x ``fakeram_256x64``
-   * - Boys table
-     - Taylor table, written by broadcast
-     - 1 x ``fakeram_256x64``
-   * - quartet setup
-     - ``P - Q``, ``rho``, ``T``, prefactor powers, on one FP32 FMA
-       pipeline
-     -
+   * - Engine
+     - Registers
+     - Program
+     - Contexts, ``LANES`` = 1
+     - Contexts, ``LANES`` = 2
+   * - setup
+     - 11
+     - 24 instructions
+     - 1
+     - 2
    * - Boys evaluator
-     - ``F_m(T)`` and the seeds ``R(n)_000``, on one FP32 FMA pipeline
-     -
-   * - recursion
-     - McMurchie-Davidson steps on ``LANES`` FP32 FMAs, levels ``n >= 1``
-       in a level register file, level 0 into an R bank
-     - 2 x ``fakeregfile_128x64`` (R bank 0 and 1)
-   * - crossbar
-     - loads a finished tensor into an R window, double-buffered in
-       flops; each lane selects any window term
-     -
-   * - lanes
-     - ``LANES`` FP32 products and FP64 partial sums
-     -
-   * - J store
-     - folds the partial sums into Hermite J, queues J words and returns
-       them with the E words
-     - 1 x ``fakeregfile_64x64``
-   * - control
-     - descriptor slots, quartet sequencing, batch release, status
-     -
+     - 24
+     - Taylor branch 29, asymptotic branch 32
+     - 1
+     - 3
+
+With one lane the slice needs a quartet every 100 cycles, and one
+context of each engine keeps up (see Throughput for the measured front
+rate). With two lanes the quartet time falls to 50 cycles or less, while
+the Boys evaluator holds a context for about 85 cycles on its asymptotic
+branch, so setup runs two contexts and the Boys evaluator three.
 
 Quartet setup
 ~~~~~~~~~~~~~
@@ -377,12 +425,15 @@ arithmetic section:
    rho  = mul32(pq, r2)
    T    = mul32(rho, d2)
    w[0] = mul32(Kb, y)
-   c    = mul32(rho, -2.0)
-   w[n] = mul32(w[n-1], c)           for n = 1 to L
 
 ``bits`` is the 32-bit pattern of an FP32 value, and the subtraction is
-modulo two to the 32. ``y`` approximates ``1 / sqrt(p + q)``, ``T`` is
-``rho |P - Q|^2``, and ``w[n]`` is ``Kb (p + q)^(-1/2) (-2 rho)^n``.
+modulo two to the 32. ``y`` approximates ``1 / sqrt(p + q)`` and ``T`` is
+``rho |P - Q|^2``. The program interleaves the three iterations with the
+sum ``d2``. One cycle after ``T`` is written, setup registers the Boys
+branch (``T < 15.875``) and the grid point ``g`` of the next section. The
+pair's ``Px``, ``Py``, ``Pz``, ``p`` and ``Kb`` are read from the slot as
+external operands, and ``Qx``, ``Qy``, ``Qz`` and ``q`` are loaded into the
+context when it starts.
 
 Boys evaluator
 ~~~~~~~~~~~~~~
@@ -414,7 +465,25 @@ where ``f[j]`` is the table value ``F_j(T0)`` of grid point ``g``. For
       c      = mul32(y2, m + 0.5)
       F[m+1] = mul32(F[m], c)
 
-The seeds are ``seed[n] = mul32(w[n], F[n])`` for ``n`` = 0 to ``L``.
+The evaluator also forms the ``w`` chain and the seeds:
+
+.. code-block:: text
+
+   c       = mul32(rho, -2.0)
+   w[n]    = mul32(w[n-1], c)           for n = 1 to L
+   seed[n] = mul32(w[n], F[n])          for n = 0 to L
+
+so that ``w[n]`` is ``Kb (p + q)^(-1/2) (-2 rho)^n``. The ``w`` chain has
+the operations and operands that it would have in setup, and its results
+are the same bit for bit.
+
+A context starts one cycle after it takes a setup result, with ``T``,
+``rho``, ``w[0]``, the grid value ``T0`` and the first ``y`` loaded. On the
+Taylor branch it asks for the four table words ``4g`` to ``4g + 3``. One
+context reads at a time, the oldest first, and the first instruction that
+uses a table value waits for all four. The asymptotic branch reads no
+table. Contexts retire in the order in which they started, into the
+quartet register that feeds the back half.
 
 The grid and its four Taylor terms hold ``F_m`` to about 6e-6 relative
 error. The asymptotic form leaves out the ``exp(-T)`` terms, which matter
@@ -436,17 +505,121 @@ index ``(t, u, v)`` with ``1 <= t + u + v <= L - n`` in canonical order:
    else:      R(n)_tuv = fma32(Z, R(n+1)_tu(v-1), R(n+1)_tu(v-2), v - 1)
 
 With ``k`` = 0 the addend is absent. The quartet's tensor is ``R[i] =
-R(0)`` of canonical index ``i``, for ``i`` below ``H(L)``. An FP32 FMA
-has five pipeline stages, and a dependent step issues at most six cycles
-after the step that produces its operand, forwarding included. The
-sequencer never issues a step before its operands exist.
+R(0)`` of canonical index ``i``, for ``i`` below ``H(L)``.
 
-R bank word ``w`` of the bank being built holds ``R[2w]`` in bits 31:0
-and ``R[2w + 1]`` in bits 63:32, for words 0 to 17. Words 64 to 127 hold
-the E words of the slot's pair, E word ``i`` at word ``64 + i``.
+The back half takes quartet records into a queue of two, and
+``quartet_ready`` is low while the queue is full and during reset. A
+record starts when the R bank region of its parity is free. A quartet
+with ``L`` = 0 writes its seed as tensor word 0 without the recursion, and
+a marker passes without writing.
 
-Contraction and partial sums
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A schedule gives the steps of each ``L`` in rows of ``LANES`` steps, one
+row a cycle. The row is read, then the operands are selected and
+registered, then the step enters its FMA. An operand comes from the
+seeds, from the level file, or from the FMA output when its producer is
+in the last FMA stage in that cycle. The level file keeps the 3, 9 and 19
+terms of the levels above the tensor in 31 entries of flops, each behind
+its own clock gate. Results return only
+through the operand registers, so the loop from issue to a dependent
+issue is 6 cycles.
+
+The issue rule is:
+
+* a step never issues earlier than 6 cycles after any of its producers,
+  forwarding included,
+* a step issues later than 6 cycles after its latest producer only while
+  every recursion FMA is busy in every cycle between.
+
+A bound of at most 6 cycles after every producer cannot hold.
+``R(0)_003`` takes ``R(1)_002`` and ``R(1)_001``, which come from
+different cycles with one lane, and it can issue no earlier than 6
+cycles after the later of them. Assertions in ``je_recursion`` check both
+rules on every step in simulation, and also that the tensor word slots
+never overflow.
+
+.. list-table:: Schedule rows for ``L`` = 1 to 4
+   :header-rows: 1
+
+   * - ``LANES``
+     - Schedule
+     - ``L`` = 1
+     - 2
+     - 3
+     - 4
+   * - 1
+     - one step a row, level by level in index order
+     - 3
+     - 12
+     - 31
+     - 65
+   * - 2
+     - written by hand, two steps a row
+     - 2
+     - 9
+     - 17
+     - 33
+
+With one lane every step is then 6 rows or more after its producers with
+no idle row, and the rows of one ``L`` are the first rows of the next.
+The results of level 0 are assembled into 64-bit words in three word
+slots. ``R[0]`` is the seed and joins ``R[1]``, and ``R[34]`` of an
+``L`` = 4 tensor is written alone. A complete word is written to the R
+bank in the next cycle, one word a cycle.
+
+R banks
+~~~~~~~
+
+Each R bank is a ``fakeregfile_128x64`` with one read and one masked
+write port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0 to 17
+     - tensor of an even record, ``R[2w]`` in bits 31:0 and ``R[2w + 1]``
+       in bits 63:32 of word ``w``
+   * - 32 to 49
+     - tensor of an odd record, alike
+   * - 64 to 127
+     - E words of the pair in the slot of the bank's number, E word
+       ``i`` at word ``64 + i``
+
+A tensor word is normally written to the bank that matches its record's
+parity. E words take the write port first and never stall. In a cycle in
+which an E word holds that bank's write port, the tensor word is written
+to the same address of the other bank, and a table of 18 bits for each
+parity records the bank in which each word landed. The window load reads
+each word from the bank that the table names. The read port goes first
+to the window load and then to the drain's E reads, and read data is
+registered three cycles after the request.
+
+Crossbar and R window
+~~~~~~~~~~~~~~~~~~~~~
+
+The R window holds two tensors of 35 FP32 terms in flops, one for each
+record parity, and each 64-bit word has its own clock gate. A load starts
+when a tensor is complete and the window half of its parity is empty. It
+reads ``ceil(H(L) / 2)`` words, one a cycle (18 for ``L`` = 4), and
+frees the bank region when its last read has issued. While one half is
+loaded, the lanes contract the other.
+
+Each lane selects any of the 35 terms of its half through a registered
+multiplexer. The term index ``b + k`` is formed from the product's bra and
+ket terms in two register steps ahead of the select.
+
+Density fetch
+~~~~~~~~~~~~~
+
+For each window half, once its load has started, the density fetch
+reads the record's ``ceil(H(L_ket) / 2)`` density words from the ket
+store, from the record's density address on. It keeps up to eight words
+requested or waiting in its queue. The lanes release a word after its
+last product.
+
+Lanes and partial sums
+~~~~~~~~~~~~~~~~~~~~~~
 
 For a quartet, the bra terms are ``b`` = 0 to ``NB - 1`` with ``NB =
 H(L_bra)`` and the ket terms ``k`` = 0 to ``NK - 1`` with ``NK =
@@ -460,18 +633,41 @@ where ``b + k`` adds the two Hermite indices component by component. The
 products of a pair are accumulated in FP64 partial sums ``S[b][r]`` with
 ``r`` below ``m = ceil(LANES * S / NB)`` and ``S`` = 4, the stages of the
 FP64 adder: ``m`` is 4 for ``NB`` = 1 and 1 otherwise with one lane, and
-8 for ``NB`` = 1, 2 for ``NB`` = 4 and 1 otherwise with two. The sums start at +0 when the pair starts. Within a
-quartet the products are taken with ``k`` outer and ``b`` inner, and
-product ``(b, k)`` is added to ``S[b][kappa mod m]``:
+8 for ``NB`` = 1, 2 for ``NB`` = 4 and 1 otherwise with two. The sums
+start at +0 when the pair starts. Within a quartet the products are taken
+with ``k`` outer and ``b`` inner, and product ``(b, k)`` is added to
+``S[b][kappa mod m]``:
 
 .. code-block:: text
 
    S[b][r] = add64(S[b][r], fp64(p(b, k)))
 
 ``kappa`` counts the ket terms of the pair, from 0 at its first quartet
-and continuing across its quartets. So consecutive products into one sum
-are ``NB * m`` products apart, at least ``S`` cycles at full issue. The
-lanes take the products in this order, ``LANES`` a cycle.
+and continuing across its quartets. A skipped quartet does not advance
+``kappa``. Consecutive products into one sum are ``NB * m`` products
+apart, at least ``S`` cycles at full issue. The lanes take the products in
+this order, ``LANES`` a cycle.
+
+A product reaches the adder 7 cycles after it issues: two cycles for the
+term index, one for the window select, three for ``mul32`` and one for
+the widening to FP64. The add takes 4 more. The sum operand is read from
+the live bank, or taken from an adder output while the same sum is still
+in flight. Lane issue stalls when the head density word has not arrived,
+or when a product into the same sum issued in the last three cycles,
+which ``m`` rules out in every class. With two lanes the products of one
+cycle share one density word, and lane 1 waits a cycle when its product
+needs the next word, which never happens in the ``L`` = 4 classes.
+
+The live bank holds one entry for each ``(b, r)`` at ``entry = b * m +
+r``, 35 in all, and each entry carries a valid bit and the parity of its
+pair. An entry not yet written by the current pair reads as +0. When the
+pair's last add has been written, its entries are copied whole into the
+fold bank and their valid bits cleared. A new pair starts only when no
+earlier pair waits for that copy, or when one waits and the fold is
+idle, so the sums of two pairs never meet in the fold bank.
+
+Fold and J store
+~~~~~~~~~~~~~~~~
 
 When the last quartet of the pair is done, each bra term's sums are
 folded in order:
@@ -481,67 +677,120 @@ folded in order:
    J[b] = S[b][0];  J[b] = add64(J[b], S[b][r])   for r = 1 to m - 1
 
 A pair with no quartet (an empty batch, or all skipped) returns ``J[b]``
-= +0 after folding.
+= +0 after folding. The fold bank shifts down one entry for each sum
+taken. With ``m`` = 1 each ``J[b]`` is copied, one a cycle. Otherwise
+each add takes 5 cycles, because the next add waits for the result of the
+last.
 
-Hermite return
-~~~~~~~~~~~~~~
+The J store is a ``fakeregfile_64x64`` used as a queue of 64 words. The
+fold writes ``J[0]`` to ``J[NB - 1]`` in order while there is space, and
+the drain reads them. A record of each finished pair (header, slot and
+``NB``) waits in a queue of two for its return.
+
+Drain and Hermite return
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 A slice returns a finished pair as ``1 + NB + NE`` words on its hermite
 port: the pair's header word, then ``J[0]`` to ``J[NB - 1]`` as FP64, then
 its ``NE`` E words as received.
 
-Top
----
+The drain raises ``hermite_request`` when a finished pair waits and the
+previous return's last word has left. It sends the header in the cycle of
+the grant, then the J words one a cycle, then the E words from words 64
+on of the slot's R bank in cycles that the window load leaves free. Each
+word passes a three-cycle memory read and the output register, so the
+first word leaves the back half 4 cycles after the grant and reaches the
+slice port 6 cycles after the grant reaches it. The slot is freed, and
+``bra_credit`` pulsed, after the last word.
 
-Back-transform
-~~~~~~~~~~~~~~
+Memory ports
+~~~~~~~~~~~~
 
-For a pair with shells ``la`` and ``lb``, each Cartesian element is a
-component ``a`` of shell ``la`` and a component ``b`` of shell ``lb``, ``a``
-outer and ``b`` inner, numbered from 0. Its value uses the E values as
-FP64 (``Ex[i][j][t]`` from the x list and so on):
-
-.. code-block:: text
-
-   acc_x = +0
-   for t = 0 to ax + bx:
-      acc_y = +0
-      for u = 0 to ay + by:
-         acc_z = +0
-         for v = 0 to az + bz:
-            acc_z = fma64(Ez[az][bz][v], J[index(t, u, v)], acc_z)
-         acc_y = fma64(Ey[ay][by][u], acc_z, acc_y)
-      acc_x = fma64(Ex[ax][bx][t], acc_y, acc_x)
-
-An implementation may share ``acc_z`` and ``acc_y`` values between
-elements, since they depend only on their own indices.
-
-Output stream
-~~~~~~~~~~~~~
-
-The output stream is a 128-bit AXI4-Stream master. Each beat is one
-element:
+Each user is listed with the accesses that it needs for one quartet of
+``L`` = 4 at ``LANES`` = 1, which has 100 cycles, or for one pair or batch
+where it works at that rate. Users of one port are listed in order of
+priority.
 
 .. list-table::
    :header-rows: 1
+   :widths: 17 10 25 48
 
-   * - Bits
-     - Field
-   * - 63:0
-     - element value, FP64
-   * - 79:64
-     - pair identifier
-   * - 87:80
-     - element number
-   * - 91:88
-     - ``la``
-   * - 95:92
-     - ``lb``
-   * - 127:96
-     - zero
+   * - Memory
+     - Port
+     - User
+     - Accesses
+   * - ket buffer 0, 1
+     - single
+     - broadcast write
+     - ``W + 1`` words a batch, at most one a cycle
+   * -
+     -
+     - density read
+     - 1, 2, 5, 10 or 18 words a quartet for ``L_ket`` = 0 to 4
+   * -
+     -
+     - record read
+     - 3 words for each ket of the batch, skipped kets included
+   * - Boys table
+     - single
+     - broadcast write
+     - 256 words a table, during which the evaluator does not read
+   * -
+     -
+     - evaluator read
+     - 4 words a quartet on the Taylor branch, none on the asymptotic
+       branch
+   * - R bank 0, 1
+     - write
+     - E word
+     - ``NE`` words a pair (at most 41), never stalled
+   * -
+     -
+     - tensor word
+     - 18 words a quartet, a word moving to the other bank when an E
+       word holds the port
+   * - R bank 0, 1
+     - read
+     - window load
+     - 18 words a quartet
+   * -
+     -
+     - drain E read
+     - ``NE`` words a pair
+   * - J store
+     - write
+     - fold
+     - ``NB`` words a pair
+   * - J store
+     - read
+     - drain
+     - ``NB`` words a pair
+   * - bra queue (spine)
+     - write
+     - stream input
+     - ``1 + W`` words a pair, one a cycle
+   * - bra queue (spine)
+     - read
+     - dispatcher
+     - ``1 + W`` words a pair, one a cycle
 
-``tlast`` marks the last element of a pair. Pairs leave in the order in
-which the collector took their returns.
+Later changes
+~~~~~~~~~~~~~
+
+Two changes follow netlist freeze, and the base revision keeps the points
+where they attach.
+
+Ket screening adds two 8-bit threshold registers, one for each ket
+buffer. Each is loaded from bits 23:16 of the header word when that word
+is written to address 0 of its buffer, so a batch arriving in one buffer
+does not change the threshold of the batch being contracted from the
+other. The compare sits at the ket store's read port and takes the
+threshold that ``ket_read_buffer`` selects, against the FP32 exponent
+fields of the density word leaving the macro. A skip bit travels with
+each density word through the density fetch to lane issue.
+
+The sticky FP64 overflow and invalid flag of the next stepping takes bit
+3 of the slice status word, which reads 0 in the base revision.
 
 Slice ports
 -----------
@@ -584,7 +833,7 @@ Slice ports
    * - ``broadcast_first``, ``broadcast_last``
      - in
      - 1
-     - first and last beat of the packet
+     - header beat and last beat of a ket batch or Boys table
    * - ``broadcast_data``
      - in
      - 256
@@ -639,11 +888,24 @@ Slice ports
      - one-cycle pulse, clears the quartet counter
 
 Every slice port is driven by a flop or lands on a flop inside the slice.
-Descriptor words arrive one a cycle with no gaps. After a grant the slice
-sends the whole return, starting within eight cycles and dropping
-``hermite_request`` with the first word. It may leave cycles without a
-word, because the E words are read from the R bank in cycles that the
-window load does not use.
+Broadcast messages come at most one in four cycles. A Boys table's header
+beat is sent with ``broadcast_first`` so that the slice can skip it. When
+a ket batch or table fails on its beat count, the failing beat is still
+sent with ``broadcast_last`` = 1, so the slices close the packet.
+Descriptor words arrive one a cycle with no gaps.
+
+After a grant the slice sends the whole return. Its first word is on
+``hermite_data`` 6 cycles after the grant, and ``hermite_request`` falls
+with it. The return may leave cycles without a word, because the E words
+are read from the R bank in cycles that the window load does not use.
+``hermite_request`` rises again only after the last word of the previous
+return has left.
+
+The slice registers ``rst_n`` for its own logic. The flops behind the four
+port valids (``broadcast_valid``, ``bra_valid``, ``hermite_grant`` and
+``config_clear``) take the port's ``rst_n`` directly, so a transfer in the
+cycle in which ``rst_n`` falls is dropped and one in the first cycle after
+it rises is kept. ``test_mode`` is not used in the slice.
 
 .. list-table:: Slice status word
    :header-rows: 1
@@ -651,111 +913,178 @@ window load does not use.
    * - Bits
      - Field
    * - 0
-     - busy: a pair is held, in progress or waiting to be returned
+     - busy (a descriptor slot holds a pair)
    * - 1
      - ket buffer 0 free
    * - 2
      - ket buffer 1 free
    * - 3
-     - reserved, reads 0
+     - reserved for the FP64 overflow and invalid flag, reads 0
    * - 7:4
      - zero
    * - 31:8
-     - quartet counter: quartets contracted, wrapping
+     - quartet counter, quartets contracted, wrapping
 
-Top ports
----------
+Top
+---
 
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-     - Clock
-   * - west
-     - ``s_axis_tdata[255:0]``, ``s_axis_tvalid``, ``s_axis_tlast``,
-       ``s_axis_tready``
-     - ``clk``
-   * - west
-     - ``clk``, ``lite_clk``, ``rst_n``, ``lite_rst_n``
-     -
-   * - east
-     - ``m_axis_tdata[127:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
-       ``m_axis_tready``
-     - ``clk``
-   * - north
-     - ``s_axil_awaddr[11:0]``, ``s_axil_awvalid``, ``s_axil_awready``,
-       ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``,
-       ``s_axil_wready``, ``s_axil_bresp[1:0]``, ``s_axil_bvalid``,
-       ``s_axil_bready``, ``s_axil_araddr[11:0]``, ``s_axil_arvalid``,
-       ``s_axil_arready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``,
-       ``s_axil_rvalid``, ``s_axil_rready``, ``irq``
-     - ``lite_clk``
-   * - south
-     - ``scan_en``, ``test_mode``, ``scan_in[52:0]``, ``scan_out[52:0]``
-     -
-
-Scan chains 0 to 47 are the slices' (chain ``8i + c`` is chain ``c`` of
-slice ``i``), 48 to 51 the spine's ``clk`` chains and 52 its ``lite_clk``
-chain. Every top port is registered next to its pins, except the ready of
-each slave port, which is also gated by its domain's synchronized reset.
-
-Registers
----------
-
-The AXI4-Lite slave has 32-bit registers at word addresses. Reads of
-other addresses return 0 and writes to them are ignored; every response
-is OKAY. ``wstrb`` is ignored: every write writes the whole word.
+The spine carries the input stream from the west end to the dispatcher
+and the broadcast, and the slices' returns to the collector and the
+back-transform at the east end. The broadcast and bra buses go through a
+central register and then a register for each column of slices, where
+slices ``i`` and ``i + 3`` share a column.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 26 54
 
-   * - Address
-     - Name
-     - Access
-     - Fields
-   * - 0x000
-     - ``ID``
-     - RO
-     - ``0x4A450001``
-   * - 0x004
-     - ``CONTROL``
-     - RW
-     - bit 0 ``run``: the input stream accepts beats only while it is 1;
-       bit 8 ``clear_counters``: writing 1 clears ``PAIR_COUNT``,
-       ``BEAT_COUNT`` and every slice's quartet counter, and reads 0
-   * - 0x008
-     - ``STATUS``
-     - RO
-     - bit 0 busy (queue not empty, a slice busy, or output pending); bit
-       1 queue empty; bit 2 queue full; bits 15:8 queue words in use
-   * - 0x00C
-     - ``IRQ_STATUS``
-     - RW1C
-     - bit 0 ``pair_done``: the last beat of a pair left the output; bit 1
-       ``framing_error``; bit 2 ``table_loaded``: the last beat of a Boys
-       table packet was broadcast
-   * - 0x010
-     - ``IRQ_ENABLE``
-     - RW
-     - bits 2:0, one for each ``IRQ_STATUS`` bit
-   * - 0x014
-     - ``PAIR_COUNT``
-     - RO
-     - pairs completed on the output
-   * - 0x018
-     - ``BEAT_COUNT``
-     - RO
-     - input beats accepted
-   * - 0x020 + 4i
-     - ``SLICE_STATUS``\ i
-     - RO
-     - status word of slice ``i``, ``i`` = 0 to 5
+   * - Unit
+     - Module
+     - Function
+   * - stream input
+     - ``je_stream_input``
+     - input registers, packet parsing and checks
+   * - bra queue
+     - ``je_bra_queue``
+     - descriptors waiting for a slice, in a ``fakeregfile_128x64``
+   * - dispatcher
+     - ``je_dispatcher``
+     - slice credits, descriptor sends, buffer closes, table release
+   * - broadcast
+     - ``je_broadcast``
+     - ket and table beats and closes to all slices
+   * - collector
+     - ``je_collector``
+     - takes one slice's return at a time
+   * - back-transform
+     - ``je_back_transform``
+     - Cartesian elements on one FP64 FMA
+   * - stream output
+     - ``je_stream_output``
+     - output registers
+   * - control registers
+     - ``je_lite_registers``, ``je_core_registers``,
+       ``je_toggle_command``
+     - AXI4-Lite slave, interrupt, counters, commands
+   * - resets
+     - ``je_reset_sync``
+     - reset synchronizers and the slices' reset registers
 
-``irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+Stream input
+~~~~~~~~~~~~
 
-Clock domains and commands
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+A beat is taken into a pin register and then into a work register, where
+it is parsed. The ready is a register, and it rises only when all of the
+following hold:
+
+* ``run`` is 1 and all six slices are out of reset,
+* no beat was taken in the last three cycles,
+* the pin register will be free,
+* no header waits in the work register.
+
+A header is checked for its kind, ``W`` = 0, ``W`` against ``3 + NE``,
+``L_bra`` above 4, and ``tlast`` on the header beat. A rejected header
+broadcasts nothing. A Boys table header waits until the dispatcher
+releases the table load, and is then broadcast with ``broadcast_first``.
+A ket batch header waits until the next buffer is ready, starts the batch
+and switches the current buffer. A bra pair header waits for ``1 + W``
+free queue words, which is what ``STATUS`` bit 2 shows, and is written to
+the queue with the pair's ket buffer in bit 63. A pair before the first
+ket batch is tagged buffer 0. The pair's data words follow one a cycle,
+and the pair is committed with its last word. A pair that fails on its
+beat count is taken back out of the queue.
+
+A ket batch or table that fails on its beat count has been broadcast up
+to the failing beat, and that beat is still broadcast, as the packet's
+last. ``table_loaded`` is set when the last beat of a correct table is
+accepted for broadcast.
+
+Bra queue
+~~~~~~~~~
+
+The queue keeps write, commit, read and head pointers, each with a wrap
+bit above the 7-bit address. A pair is visible to the dispatcher once it
+is committed, and its words are freed when its last word has been read.
+``STATUS`` bits 15:8 give the committed words not yet freed.
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher keeps a credit count for each slice, two after reset. It
+sends a descriptor only to a slice with a credit and takes one credit,
+and the slice returns one with a ``bra_credit`` pulse when it frees a
+slot. Descriptors go to the slices in the order of the queue, to the
+lowest numbered slice with a credit, starting the search after the slice
+that took the last one. A descriptor is read from the queue one word a
+cycle, and each word passes a read register, the central register and its
+column's register on the way to the slice port.
+
+When a batch starts, the buffer of the batch before it is marked for
+closing. The close goes out once no pair of that buffer is left in the
+queue, counted out when a pair's last descriptor word is on the slice
+ports, so the close always follows the pair's descriptor. After a close
+the dispatcher waits 24 cycles (``STATUS_SETTLE``) before it uses that
+buffer's free bits from the slices, because slice status lags the
+messages that change it by about ten cycles. A table load likewise waits
+until the queue is empty, no descriptor is being sent, 24 cycles have
+passed since the last descriptor word was read, and every slice is idle.
+
+Broadcast
+~~~~~~~~~
+
+The broadcast sends one message in four cycles, a close before a waiting
+beat. A message is registered centrally and then in each column's
+register, and a close carries no data.
+
+Collector
+~~~~~~~~~
+
+The collector grants the next requesting slice after the one granted last,
+and only once its pair buffer is free. It registers the slice's words and
+keeps the pair's shells and identifier, the J words (up to 35) and the E
+values (up to 82) in flops until the back-transform releases them.
+
+Back-transform
+~~~~~~~~~~~~~~
+
+For a pair with shells ``la`` and ``lb``, each Cartesian element is a
+component ``a`` of shell ``la`` and a component ``b`` of shell ``lb``, ``a``
+outer and ``b`` inner, numbered from 0. Its value uses the E values as
+FP64 (``Ex[i][j][t]`` from the x list and so on):
+
+.. code-block:: text
+
+   acc_x = +0
+   for t = 0 to ax + bx:
+      acc_y = +0
+      for u = 0 to ay + by:
+         acc_z = +0
+         for v = 0 to az + bz:
+            acc_z = fma64(Ez[az][bz][v], J[index(t, u, v)], acc_z)
+         acc_y = fma64(Ey[ay][by][u], acc_z, acc_y)
+      acc_x = fma64(Ex[ax][bx][t], acc_y, acc_x)
+
+An implementation may share ``acc_z`` and ``acc_y`` values between
+elements, since they depend only on their own indices.
+
+The back-transform runs six interleaved chains on one FP64 FMA of six
+stages. A chain issues again when the result of its previous issue is on
+the FMA output, and takes the accumulator from there. It first computes
+``acc_z`` for every ``(az, bz, t, u)`` of the pair into a table of 60
+entries, which all elements share, then the elements in element order.
+An element starts only while it is fewer than 16 elements ahead of the
+oldest one not yet sent, and its result waits in a ring of 16 entries, so
+the elements leave in order. The collector's pair buffer is released once
+the last element has finished.
+
+Stream output
+~~~~~~~~~~~~~
+
+The output registers take one element a beat, with one skid entry behind
+them. ``pair_done`` is set when the beat with ``tlast`` is accepted.
+
+Control registers
+~~~~~~~~~~~~~~~~~
 
 The core cannot tell which of its edges meet a ``lite_clk`` edge. State
 that changes on events (``IRQ_STATUS``, the counters) therefore lives in
@@ -766,40 +1095,46 @@ the core samples. A write to ``IRQ_STATUS`` or a write of 1 to
 stores the written value and inverts a toggle flop, and the core acts in
 the first core cycle in which its copy of the toggle differs, then copies
 it. An event and a clear of the same bit in one core cycle leave the bit
-set.
+set. The slices' quartet counters are cleared by ``config_clear``, which
+passes three registers on its way from the core command to the slice.
+
+A read takes its value in the ``lite_clk`` cycle in which it is served,
+so a read and a write of one register accepted in the same cycle return
+the value before the write.
 
 Resets
 ~~~~~~
 
-``rst_n`` and ``lite_rst_n`` are asynchronous at the pins, active low.
-Each passes through a two-stage synchronizer clocked by its own clock, so
-both its assertion and its release reach the logic on a clock edge. The
-synchronized reset drives the domain's synchronous resets and the gate on
-its slave readys, so a ready falls in the cycle in which the logic behind
-it enters reset. Slices get a registered copy of the core reset from the
-spine.
+``rst_n`` and ``lite_rst_n`` each pass through a synchronizer of two plain
+flops clocked by their own clock, so both the assertion and the release
+reach the logic on a clock edge. The synchronized reset drives the
+domain's synchronous resets. Each slice gets its own register of the
+synchronized core reset, and the input stream opens one cycle after all
+six have released, so no beat is taken while a slice is in reset.
 
-.. list-table::
-   :header-rows: 1
+The core reset is stretched to two core cycles and sampled by
+``lite_clk``, so that the ``lite_clk`` side always sees it. That copy
+closes the AXI4-Lite readys and resets both ends of the command path, and
+the core ignores commands until both domains are out of reset. What each
+reset does at the ports is specified in the Hemp-JE interface.
 
-   * - Event
-     - Effect
-   * - ``rst_n`` alone
-     - All core logic and the six slices reset: the bra queue empties,
-       in-flight pairs and output beats are lost, ``IRQ_STATUS`` and the
-       counters clear, both ket buffers become free. ``s_axis_tready``
-       and the four AXI4-Lite readys are 0 while the core is in reset.
-       ``CONTROL`` and ``IRQ_ENABLE`` keep their values. The Boys table
-       keeps its contents.
-   * - ``lite_rst_n`` alone
-     - The ``lite_clk`` logic resets: ``CONTROL`` and ``IRQ_ENABLE``
-       clear, so ``run`` is 0 and the input stream stops accepting beats,
-       ``irq`` is 0, and a transaction in progress is dropped. The core
-       keeps its state and finishes the pairs it holds.
-   * - either
-     - Both ends of the command toggle return to their reset value, and
-       the core ignores the toggle until both domains are out of reset,
-       so no command is created, repeated or lost by a reset.
+Output stream
+-------------
+
+The output beat and the order of pairs on the output are specified in the
+Hemp-JE interface.
+
+Top ports
+---------
+
+The block's ports, their budgets and their reset behaviour are specified
+in the Hemp-JE interface.
+
+Registers
+---------
+
+The register map and its access rules are specified in the Hemp-JE
+interface.
 
 Throughput
 ----------
@@ -811,10 +1146,36 @@ switches. The (2, 2) class has 100 products and sets the rate. Setup, Boys
 evaluation, recursion and window load of later quartets run ahead of the
 contraction, and the next pair's descriptor waits in the slice.
 
-With one lane each front-end engine runs one quartet context, and the
-recursion issues one step a cycle. With two lanes the setup engine runs
-two contexts and the Boys engine three, so that their latency of about 85
-cycles still gives a quartet in under 50.
+The unit benches measured the following at ``LANES`` = 1. The back-end
+bench (``tests/unit/back``) drives the back half alone with pairs of one
+class and six kets each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class ``(L_bra, L_ket)``
+     - (0, 4)
+     - (1, 3)
+     - (2, 2)
+     - (3, 1)
+     - (4, 0)
+   * - back half, cycles per quartet
+     - 67
+     - 80
+     - 100
+     - 80
+     - 67
+
+The front-end bench (``tests/unit/front``) measured the front half alone
+at about 72 cycles per quartet with near kets and 87 with far kets, which
+take the asymptotic branch. The spine bench (``tests/unit/top``) measured
+516 to 559 cycles between dd pairs on the output and 118 to 128 between
+pp pairs.
+
+One ket a pair falls short of the rate, which is a limit of the two
+descriptor slots. A slot is freed only when its pair's return has been
+sent, so the E words and records of a new pair wait for the return of the
+pair two before it.
 
 Clocks and clock trees
 ----------------------
