@@ -525,7 +525,8 @@ module je_recursion
           produced_quartet[issue_tag[lane].level][issue_tag[lane].index] <= issue_quartet[lane];
         end
       end
-      assert (!overflow)
+      // the slice reset arrives through registers, so it is unknown for the first few edges
+      assert (rst_n !== 1'b1 || !overflow)
       else $error("recursion tensor words overflow");
     end
   end
