@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by reviewers who had no part
 in it. Each finding below comes with the case that fails, worked by hand, and
 the test or run that now covers it. Findings R1 to R7 come from the first
 review of the plan. Findings C1 to C6 come from a second reading of the plan
-and the requirements; nothing was run for either review.
+and the requirements; nothing was run for either review. Finding D1 came up
+while the recursion was built.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ and the requirements; nothing was run for either review.
      - serious
      - A descriptor leaves the queue when a slice takes it; the slice keeps
        E in words 64 to 127 of the slot's R bank and returns them after J.
-     - bench ``dd_busy``, bench ``backpressure``
+     - bench ``dd``, bench ``backpressure``
    * - R3
      - 45,000 cells at 58% with a sixth of them scan flops cannot fit 90 x
        135 um, and three 42 um fakerams with halos exceed 135 um.
@@ -45,7 +46,7 @@ and the requirements; nothing was run for either review.
      - serious
      - Event state lives in the core; ``lite_clk`` only samples it; commands
        reach the core as toggles.
-     - bench ``lite_events``
+     - bench ``events``
    * - R5
      - One screening threshold register, loaded from the header of batch k+1
        while batch k is still contracted, screens the end of batch k with the
@@ -81,7 +82,7 @@ and the requirements; nothing was run for either review.
        dispatcher closes a buffer once a newer batch has begun and none of
        its pairs is queued; a slice frees a closed buffer when its own pairs
        of that batch are contracted.
-     - bench ``batch_release``
+     - bench ``release``
    * - C2
      - A slice that frees its E slot when the pair stops contracting can take
        a third pair whose E words overwrite those of a pair still waiting for
@@ -89,14 +90,14 @@ and the requirements; nothing was run for either review.
      - serious
      - A slot is freed, and a credit returned, only after the last E word of
        its pair has left the slice.
-     - bench ``dd_busy`` with a slow collector
+     - bench ``dd`` and ``backpressure`` (output stalled)
    * - C3
      - Folding eight partial sums per bra term after every quartet needs 80
        adds per (2,2) quartet on one adder, above 50 cycles.
      - serious
      - Partial sums persist across the quartets of a pair and are folded once
-       at the end of the pair, in double-buffered banks; in (2,2) each bra
-       term has one sum.
+       at the end of the pair: the live bank is copied whole into a fold bank,
+       so the next pair starts at once. In (2,2) each bra term has one sum.
      - bench ``workload``
    * - C4
      - An asynchronously asserted ready gate falls inside the setup window of
@@ -123,4 +124,13 @@ and the requirements; nothing was run for either review.
      - The dispatcher holds a table packet until the queue is empty and every
        slice is idle, and slices stop the evaluator while a table write is in
        progress.
-     - bench ``boys_reload``
+     - bench ``reload``
+   * - D1
+     - ``R(0)_003`` needs ``R(1)_001`` directly and through ``R(1)_002``, so
+       the plan's rule that a dependent step issues at most 6 cycles after
+       the step producing its operand cannot hold for both producers.
+     - moderate
+     - The rule is a loop latency: a step never issues earlier than 6 cycles
+       after any producer, and later than 6 cycles after its latest producer
+       only while every recursion FMA is busy.
+     - assertions in ``je_recursion`` on every step, in every bench run
