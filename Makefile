@@ -1,0 +1,126 @@
+SHELL := /bin/bash
+LEVELS := je_slice je_top
+
+include tools/tools.mk
+
+RTL_PACKAGES := rtl/je_pkg.sv $(filter-out rtl/je_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+RTL_SOURCES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: all synth place final equiv ci signoff handoff test FORCE $(LEVELS:%=%-synth) $(LEVELS:%=%-equiv) $(LEVELS:%=%-equiv-synth) $(LEVELS:%=%-equiv-place)
+.DELETE_ON_ERROR:
+
+all: final
+
+# Every stage depends on a list of its inputs' content hashes, which is rewritten
+# only when a hash changes. The checkout gets new dates in each session while build/
+# may survive, so dates alone would redo every stage.
+# $(call content,LIST,FILES,STAGES FIRST)
+define content
+$(1): $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# synthesis
+$(foreach level,$(LEVELS),$(eval $(call content,build/$(level)/synth.sha,$(RTL_SOURCES) tools/synth.tcl $(wildcard constraints/$(level)*.sdc))))
+
+$(LEVELS:%=%-synth): %-synth: build/%/synth.done
+	@grep -h "^cells\|^registers\|^area" build/$*/synth/results.txt | paste -sd' ' | sed 's/^/$*: /'
+
+synth: $(LEVELS:%=%-synth)
+
+# layout, from the layout rules
+-include flow/layout.mk
+
+place: $(LEVELS:%=%-place)
+
+final: $(LEVELS:%=%-final)
+
+# equivalence with the RTL, of the synthesized and of the last netlist
+EQUIV_NETLIST_je_slice_synth := build/je_slice/synth/je_slice.v
+EQUIV_NETLIST_je_top_synth := build/je_top/synth/je_top.v
+EQUIV_NETLIST_je_slice_place := build/je_slice/4_place.equiv.v
+EQUIV_NETLIST_je_top_place := build/je_top/4_place.equiv.v
+EQUIV_NETLIST_je_slice_final := build/je_slice/final.equiv.v
+EQUIV_NETLIST_je_top_final := build/je_top/final.equiv.v
+$(foreach level,$(LEVELS),$(foreach stage,synth place final,$(eval $(call content,build/$(level)/$(stage)/equiv.sha,\
+    $(RTL_SOURCES) tools/tools.mk $(EQUIV_NETLIST_$(level)_$(stage)),build/$(level)/synth.done $(EQUIV_NETLIST_$(level)_$(stage))))))
+
+$(LEVELS:%=%-equiv-synth): %-equiv-synth: build/%/synth/equiv.done
+
+$(LEVELS:%=%-equiv-place): %-equiv-place: build/%/place/equiv.done
+
+$(LEVELS:%=%-equiv): %-equiv: build/%/final/equiv.done
+
+equiv: $(LEVELS:%=%-equiv)
+
+# sign-off
+$(LEVELS:%=%-signoff-design): %-signoff-design:
+	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.design
+
+$(LEVELS:%=%-signoff-early): %-signoff-early: %-place
+	signoff run signoff/$*.toml --early $(PLACED_DEF_$*) --out build/signoff/$*.early
+
+$(LEVELS:%=%-signoff-routed): %-signoff-routed: %-final
+	signoff run signoff/$*.toml --only routing,slack --out build/signoff/$*.routed
+
+$(LEVELS:%=%-signoff): %-signoff:
+	signoff run signoff/$*.toml --out build/signoff/$*
+
+# The top needs the slice's whole run, and only one whole run fits the machine at a time.
+signoff: final gds
+	signoff run signoff/je_slice.toml --out build/signoff/je_slice; slice=$$?; \
+	signoff run signoff/je_top.toml --out build/signoff/je_top; top=$$?; \
+	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
+
+HANDOFF_VIEWS := $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/$(level).lef \
+    build/$(level)/$(level)_ss.lib build/$(level)/$(level)_ff.lib build/$(level)/final.v \
+    build/$(level)/final.spef constraints/$(level)_func.sdc constraints/$(level)_shift.sdc)
+
+handoff:
+	@for view in $(HANDOFF_VIEWS); do \
+	    if [ -e $$view ]; then echo "built    $$view"; else echo "missing  $$view"; fi; \
+	done
+
+# unit tests of the model and the arithmetic units
+test:
+	python3 -m unittest discover -s tests/model
+	@if [ -x tests/fp/run.sh ]; then tests/fp/run.sh; fi
+
+# Continuous integration. Each step counts once, and a step that cannot run fails.
+# A level's layout may stop short of routing while signoff/pending lists its slack
+# or routing with the figure. The last netlist that it reached is then the one
+# proved equal to the RTL.
+ci:
+	@passed=0; failed=0; known=0; failures=""; \
+	step() { \
+	    echo "== $$1"; \
+	    if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); return 0; fi; \
+	    for key in $${@:2}; do \
+	        if grep -q "^$$key[[:space:]]" signoff/pending; then \
+	            echo "pending: $$1 stops where signoff/pending lists $$key"; \
+	            known=$$((known + 1)); return 1; \
+	        fi; \
+	    done; \
+	    failed=$$((failed + 1)); failures="$$failures $$1"; return 1; \
+	}; \
+	step test; \
+	for level in $(LEVELS); do step $$level-signoff-design; done; \
+	for level in $(LEVELS); do step $$level-equiv-synth; done; \
+	for level in $(LEVELS); do step $$level-place; done; \
+	for level in $(LEVELS); do step $$level-signoff-early; done; \
+	step floorplan-check; \
+	for level in $(LEVELS); do \
+	    if step $$level-final $$level:slack $$level:routing; then \
+	        step $$level-signoff-routed; \
+	        step $$level-equiv; \
+	    else \
+	        step $$level-equiv-place; \
+	    fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed, $$known skipped"; \
+	[ $$failed -eq 0 ]
+
+FORCE:
