@@ -118,6 +118,18 @@ module je_stream_sink #(
     in_reset = !rst_n;
   end
 
+  // a netlist starts from any state, so nothing is judged until the first reset has acted
+  bit armed = 0;
+  int reset_edges = 0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges++;
+    end
+    if (reset_edges >= 8) begin
+      armed = 1;
+    end
+  end
+
   // outputs are sampled and tready changes on the falling edge, half a cycle
   // away from the rising edge, so no gated clock inside the design races them.
   bit fire = 0;
@@ -128,7 +140,7 @@ module je_stream_sink #(
     end
 
     // protocol
-    if (!in_reset) begin
+    if (armed && !in_reset) begin
       if ($isunknown(tvalid) || (tvalid && $isunknown({tlast, tdata}))) begin
         report("tvalid, tlast or tdata unknown");
       end
@@ -146,9 +158,9 @@ module je_stream_sink #(
       tready = ($urandom_range(0, 99) < ready_percent);
     end
 
-    fire = tvalid && tready;
+    fire = armed && tvalid && tready;
     offered = {tlast, tdata};
-    held = !in_reset && tvalid && !tready;
+    held = armed && !in_reset && tvalid && !tready;
     held_beat = {tlast, tdata};
   end
 
