@@ -56,8 +56,12 @@ $(LEVELS:%=%-equiv): %-equiv: build/%/final/equiv.done
 equiv: $(LEVELS:%=%-equiv)
 
 # sign-off
+# The top's bench runs every module of both levels, so mutants are drawn there.
+DESIGN_CHECKS_je_slice := lock,design,bench
+DESIGN_CHECKS_je_top := lock,design,bench,mutants
+
 $(LEVELS:%=%-signoff-design): %-signoff-design:
-	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.design
+	signoff run signoff/$*.toml --only $(DESIGN_CHECKS_$*) -j 8 --out build/signoff/$*.design
 
 $(LEVELS:%=%-signoff-early): %-signoff-early: %-place
 	signoff run signoff/$*.toml --early $(PLACED_DEF_$*) --out build/signoff/$*.early

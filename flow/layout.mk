@@ -7,7 +7,7 @@ SLICE_VIEWS := build/je_slice/je_slice.lef build/je_slice/je_slice_ss.lib build/
 PLACED_DEF_je_slice := build/je_slice/4_place.def
 PLACED_DEF_je_top := build/je_top/4_place.def
 
-LAYOUT_ENV_je_slice := LAYOUT_DIR=build/je_slice NETLIST=$(SLICE_NETLIST) SDC=constraints/je_slice_func.sdc ABSTRACT_SOURCE=4_place
+LAYOUT_ENV_je_slice := LAYOUT_DIR=build/je_slice NETLIST=$(SLICE_NETLIST) SDC=constraints/je_slice_func.sdc ABSTRACT_SOURCE=final
 LAYOUT_ENV_je_top := LAYOUT_DIR=build/je_top NETLIST=$(TOP_NETLIST) SDC=constraints/je_top_func.sdc \
     SLICE_LEF=build/je_slice/je_slice.lef SLICE_LIB=build/je_slice/je_slice_ss.lib
 
@@ -22,7 +22,7 @@ $(eval $(call content,build/je_slice/floorplan.sha,$(SLICE_NETLIST) $(SLICE_SDCS
 $(eval $(call content,build/je_slice/scan.sha,build/je_slice/1_floorplan.odb flow/settings.tcl flow/scan_swap.tcl,build/je_slice/1_floorplan.odb))
 $(eval $(call content,build/je_slice/pdn.sha,build/je_slice/2_scan.odb flow/settings.tcl flow/slice_pdn.tcl,build/je_slice/2_scan.odb))
 $(eval $(call content,build/je_slice/place.sha,build/je_slice/3_pdn.odb $(SLICE_SDCS) flow/settings.tcl flow/slice_place.tcl flow/scan_stitch.tcl,build/je_slice/3_pdn.odb))
-$(eval $(call content,build/je_slice/abstract.sha,build/je_slice/4_place.odb $(SLICE_SDCS) flow/settings.tcl flow/abstract.tcl,build/je_slice/4_place.odb))
+$(eval $(call content,build/je_slice/abstract.sha,build/je_slice/final.odb $(SLICE_SDCS) flow/settings.tcl flow/abstract.tcl,build/je_slice/final.odb))
 
 build/je_slice/1_floorplan.odb: build/je_slice/floorplan.sha
 	$(call run_layout,je_slice,flow/slice_floorplan.tcl,1_floorplan)
@@ -87,3 +87,104 @@ floorplan-check: $(LEVELS:%=build/%/4_place.odb)
 	    grep -h "^pass\|^FAIL\|^info\|^floorplan check\|Error" build/$$level/floorplan_check.log; \
 	done; \
 	exit $$status
+
+# tool hooks of the stages after placement
+FLOW_HOOKS ?= tools/hooks
+HOOK_ENV := FLOW_HOOKS=$(FLOW_HOOKS)
+HOOK_FILES := $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+# slice clock tree, routing and finish
+SLICE_ROUTED_INPUTS := $(SLICE_SDCS) flow/settings.tcl $(HOOK_FILES)
+$(eval $(call content,build/je_slice/cts.sha,build/je_slice/4_place.odb $(SLICE_ROUTED_INPUTS) flow/slice_cts.tcl flow/memory_clocks.tcl flow/scan_order.tcl,build/je_slice/4_place.odb))
+$(eval $(call content,build/je_slice/groute.sha,build/je_slice/5_cts.odb $(SLICE_ROUTED_INPUTS) flow/global_route.tcl,build/je_slice/5_cts.odb))
+$(eval $(call content,build/je_slice/route.sha,build/je_slice/6_groute.odb $(SLICE_ROUTED_INPUTS) flow/detail_route.tcl,build/je_slice/6_groute.odb))
+$(eval $(call content,build/je_slice/final.sha,build/je_slice/7_route.odb $(SLICE_ROUTED_INPUTS) flow/finish.tcl,build/je_slice/7_route.odb))
+
+build/je_slice/5_cts.odb: build/je_slice/cts.sha
+	$(call run_layout,je_slice,flow/slice_cts.tcl,5_cts,$(HOOK_ENV))
+
+build/je_slice/6_groute.odb: build/je_slice/groute.sha
+	$(call run_layout,je_slice,flow/global_route.tcl,6_groute,$(HOOK_ENV))
+
+build/je_slice/7_route.odb: build/je_slice/route.sha
+	$(call run_layout,je_slice,flow/detail_route.tcl,7_route,$(HOOK_ENV))
+
+build/je_slice/final.odb: build/je_slice/final.sha
+	$(call run_layout,je_slice,flow/finish.tcl,final,$(HOOK_ENV))
+
+.PHONY: je_slice-route je_slice-final
+
+je_slice-route: build/je_slice/7_route.odb
+	@grep -h "^worst slack\|^tns\|^Design area" build/je_slice/7_route.log | paste -sd' ' | sed 's/^/je_slice routed: /'
+
+je_slice-final: build/je_slice/final.odb
+	@grep -h "^worst slack\|^tns\|^Design area" build/je_slice/final.log | paste -sd' ' | sed 's/^/je_slice final: /'
+
+# top clock tree, routing and finish, timed with the routed slice's views
+TOP_ROUTED_INPUTS := $(TOP_SDCS) $(SLICE_VIEWS) flow/settings.tcl $(HOOK_FILES)
+TOP_ROUTED_ENV := SLICE_VIEW_DIR=build/je_slice $(HOOK_ENV)
+$(eval $(call content,build/je_top/cts.sha,build/je_top/4_place.odb $(TOP_ROUTED_INPUTS) flow/top_cts.tcl flow/memory_clocks.tcl flow/scan_order.tcl,build/je_top/4_place.odb))
+$(eval $(call content,build/je_top/groute.sha,build/je_top/5_cts.odb $(TOP_ROUTED_INPUTS) flow/global_route.tcl,build/je_top/5_cts.odb))
+$(eval $(call content,build/je_top/route.sha,build/je_top/6_groute.odb $(TOP_ROUTED_INPUTS) flow/detail_route.tcl,build/je_top/6_groute.odb))
+$(eval $(call content,build/je_top/final.sha,build/je_top/7_route.odb $(TOP_ROUTED_INPUTS) flow/finish.tcl,build/je_top/7_route.odb))
+
+build/je_top/5_cts.odb: build/je_top/cts.sha
+	$(call run_layout,je_top,flow/top_cts.tcl,5_cts,$(TOP_ROUTED_ENV))
+
+build/je_top/6_groute.odb: build/je_top/groute.sha
+	$(call run_layout,je_top,flow/global_route.tcl,6_groute,$(TOP_ROUTED_ENV))
+
+build/je_top/7_route.odb: build/je_top/route.sha
+	$(call run_layout,je_top,flow/detail_route.tcl,7_route,$(TOP_ROUTED_ENV))
+
+build/je_top/final.odb: build/je_top/final.sha
+	$(call run_layout,je_top,flow/finish.tcl,final,$(TOP_ROUTED_ENV))
+
+.PHONY: je_top-route je_top-final
+
+je_top-route: build/je_top/7_route.odb
+	@grep -h "^worst slack\|^tns\|^Design area" build/je_top/7_route.log | paste -sd' ' | sed 's/^/je_top routed: /'
+
+je_top-final: build/je_top/final.odb
+	@grep -h "^worst slack\|^tns\|^Design area" build/je_top/final.log | paste -sd' ' | sed 's/^/je_top final: /'
+
+# GDS of each level, streamed by KLayout with the memories left empty, the slice merged into the top
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(ASAP7_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_STREAM = $(PYTHON_EXE) flow/gds.py --technology $(ASAP7_DIR)/KLayout/asap7.lyt \
+    $(GDS_LEFS:%=--lef %) $(GDS_CELLS:%=--gds %) --empty 'fake*'
+
+$(eval $(call content,build/je_slice/gds.sha,build/je_slice/final.def flow/gds.py,build/je_slice/final.odb))
+$(eval $(call content,build/je_top/gds.sha,build/je_top/final.def build/je_slice/final.gds build/je_slice/je_slice.lef flow/gds.py,build/je_top/final.odb build/je_slice/final.gds))
+
+build/je_slice/final.gds: build/je_slice/gds.sha
+	@echo "je_slice: flow/gds.py"
+	@$(GDS_STREAM) --def build/je_slice/final.def --output $@ > build/je_slice/gds.log 2>&1 || { tail -5 build/je_slice/gds.log; exit 1; }
+
+build/je_top/final.gds: build/je_top/gds.sha
+	@echo "je_top: flow/gds.py"
+	@$(GDS_STREAM) --def build/je_top/final.def --lef build/je_slice/je_slice.lef --block je_slice=build/je_slice/final.gds \
+	    --output $@ > build/je_top/gds.log 2>&1 || { tail -5 build/je_top/gds.log; exit 1; }
+
+.PHONY: gds
+gds: build/je_slice/final.gds build/je_top/final.gds
+
+# flat timing of the top with the routed slice netlist and parasitics in each copy, one corner a session
+FLAT_ENV := SLICE_DIR=build/je_slice TOP_DIR=build/je_top SDC=constraints/je_top_func.sdc
+$(eval $(call content,build/je_top/flat.sha,build/je_slice/final.v build/je_slice/final.spef build/je_top/final.v build/je_top/final.spef $(TOP_SDCS) flow/settings.tcl flow/flat_timing.tcl,build/je_slice/final.odb build/je_top/final.odb))
+
+build/je_top/flat.done: build/je_top/flat.sha
+	$(call run_layout,je_top,flow/flat_timing.tcl,flat_ss,$(FLAT_ENV) CORNER=SS)
+	$(call run_layout,je_top,flow/flat_timing.tcl,flat_ff,$(FLAT_ENV) CORNER=FF)
+	@touch $@
+
+.PHONY: flat-timing clock-report
+flat-timing: build/je_top/flat.done
+	@grep -h "^flat timing\|^register to register" build/je_top/flat_ss.log build/je_top/flat_ff.log
+
+# insertion and skew of each clock at both levels, from the final reports
+clock-report: build/je_slice/final.odb build/je_top/final.odb
+	tclsh scripts/report_clocks.tcl final build

@@ -46,6 +46,54 @@ proc scan_cell_area {} {
   return $area
 }
 
+# Options that only the installed place-and-route tool takes are sourced from hooks kept with its
+# make include (FLOW_HOOKS, by default tools/hooks). Without a hook a stage runs on OpenROAD's
+# commands alone.
+set flow_hooks [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : "tools/hooks"}]
+proc hook {name} {
+  set path [file join $::flow_hooks $name.tcl]
+  if {[file exists $path]} {
+    puts "hook $path"
+    uplevel #0 [list source $path]
+  }
+}
+
+# both corners in one session, the fast one for hold, with the slice's own views at the top
+proc read_corner_libraries {} {
+  define_corners ss ff
+  foreach corner {SS FF} {
+    set libs [concat [corner_libs $corner] $::macro_libs]
+    if {[info exists ::env(SLICE_VIEW_DIR)]} {
+      lappend libs $::env(SLICE_VIEW_DIR)/je_slice_[string tolower $corner].lib
+    }
+    foreach lib $libs {
+      read_liberty -corner [string tolower $corner] $lib
+    }
+  }
+}
+
+# The func SDC holds scan_en and test_mode constant, and repair leaves constant nets alone, so
+# their trees are repaired with the case analysis lifted and the SDC is then read again.
+proc repair_design_with_test_ports {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# a stage after the clock tree, timed as the sign-off times it
+proc open_routed_stage {stage} {
+  read_corner_libraries
+  read_db $::env(LAYOUT_DIR)/$stage.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::dont_use_cells
+}
+
 proc read_physical_libraries {} {
   read_lef $::tech_lef
   foreach lef [concat $::cell_lefs $::macro_lefs] {
@@ -84,7 +132,9 @@ set hold_buffer_density 50
 set slice_channel [expr {6 * $slice_outline_step}]
 set slice_channel_limit 12.0
 set spine_height 40.0
-set spine_utilization 58.0
+# At 58 % the spine met timing when placed but global routing ran up to 144 % of capacity along
+# the slices' pin edges, and detours there pushed clock leaves 166 ps apart. At 40 % it routes.
+set spine_utilization 40.0
 set top_core_margin 2.160
 # rows along the north and south edges hold the buffers of ports whose wires run over a slice
 set port_strip 6.480
@@ -121,3 +171,21 @@ set mesh_cut_pitch 0.114
 # placement
 set place_density 0.66
 set place_threads 6
+
+# clock trees
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set slice_max_skew 30
+set top_max_skew 40
+# flat timing reads hold inside a slice 4 to 6 ps worse than the slice alone
+set slice_hold_margin 5
+set top_hold_margin 5
+set lite_clk_delay_cell BUFx2_ASAP7_75t_L
+set lite_clk_balance 10
+
+# routing
+set extraction_rules $platform_dir/rcx_patterns.rules
+# detailed routing starts only from a global route within this setup slack
+set global_route_slack_floor -20
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

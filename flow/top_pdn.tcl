@@ -25,7 +25,10 @@ add_pdn_stripe -grid core -layer M9 -width $width -pitch $pitch -offset $offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $mesh_cut_pitch
+# The stacks from M6 to M9 keep two columns of V6 bars 52 nm apart. pdngen's default puts the bars
+# 34 nm apart (V6.S.1-2-3 wants 45) and spreads the M7 landing over the whole M9 width, past the
+# 640 nm that M7.W.2 allows.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch [list 0.34 $mesh_cut_pitch] -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 # slices are fed from the mesh over their M6 pins
@@ -33,7 +36,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells je_slice -halo $macro_halo
 lassign $strap_m8 width pitch offset
 add_pdn_stripe -grid slices -layer M8 -width $width -pitch $pitch -offset $offset
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch $mesh_cut_pitch
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch [list 0.34 $mesh_cut_pitch] -max_columns 2
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 # bra queue rails meet the spine's M5 straps

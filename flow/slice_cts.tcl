@@ -1,0 +1,65 @@
+source [file dirname [info script]]/settings.tcl
+set out_dir $::env(LAYOUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set_thread_count $place_threads
+
+read_corner_libraries
+read_db $out_dir/4_place.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $slice_signal_layers -clock $slice_clock_layers
+
+# every switching port behind a buffer
+buffer_ports
+
+# memory clock pins off the tree
+source [file dirname [info script]]/memory_clocks.tcl
+source [file dirname [info script]]/scan_order.tcl
+set memory_pins [detach_memory_clocks]
+
+set prefix slice
+set max_skew $slice_max_skew
+set cts_options {}
+hook clock_tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_options
+
+# memory pins onto leaf nets
+attach_memory_clocks $memory_pins
+
+# chains regrouped by leaf
+order_scan_chains
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# repair after the tree, hold at both corners
+hook repair
+estimate_parasitics -placement
+repair_design_with_test_ports
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $slice_hold_margin
+# inputs whose buffer the repair took out get one again
+buffer_ports -inputs
+detailed_placement
+check_placement -verbose
+
+write_db $out_dir/5_cts.odb
+write_def $out_dir/5_cts.def
+
+# clock and timing reports
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts_skew.rpt
+foreach corner {ss ff} {
+  report_clock_latency -scenes $corner -include_internal_latency > $report_dir/cts_latency_$corner.rpt
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $report_dir/cts_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $report_dir/cts_hold_$corner.rpt
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area

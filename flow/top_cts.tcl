@@ -1,0 +1,97 @@
+source [file dirname [info script]]/settings.tcl
+set out_dir $::env(LAYOUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set_thread_count $place_threads
+
+read_corner_libraries
+read_db $out_dir/4_place.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+
+# bra queue clock pins off the tree
+source [file dirname [info script]]/memory_clocks.tcl
+source [file dirname [info script]]/scan_order.tcl
+set memory_pins [detach_memory_clocks]
+
+# The slice views carry their clock insertion, so the tree balances the six slice clock pins
+# against the spine registers.
+set prefix top
+set max_skew $top_max_skew
+set cts_options {}
+hook clock_tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_options
+
+# bra queue onto leaf nets
+attach_memory_clocks $memory_pins
+
+# chains regrouped by leaf
+order_scan_chains
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# mean slow-corner arrival at the spine flops of one clock
+proc mean_flop_arrival {clock_name} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    if {[regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# lite_clk delayed at its root to the spine clk registers
+# A short lite_clk tree would leave the clk registers, which sit at the depth of the slice flops,
+# several hundred picoseconds later and every path between the clocks would need that much hold.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set root_net [get_nets -of_objects [get_ports lite_clk]]
+set root_box [[lindex [[$block findBTerm lite_clk] getBPins] 0] getBBox]
+set root_location [list [expr {[$root_box xMax] / double($dbu) + 3.0}] [expr {([$root_box yMin] + [$root_box yMax]) / (2.0 * $dbu)}]]
+set clk_arrival [mean_flop_arrival clk]
+set lite_arrival [mean_flop_arrival lite_clk]
+puts [format "before delay: clk flops %.1f ps, lite_clk flops %.1f ps" $clk_arrival $lite_arrival]
+set delay_count 0
+while {$clk_arrival - $lite_arrival > $lite_clk_balance && $delay_count < 60} {
+  insert_buffer -net [get_full_name $root_net] -buffer_cell $lite_clk_delay_cell -location $root_location \
+    -buffer_name lite_clk_delay -net_name lite_clk_delay
+  incr delay_count
+  estimate_parasitics -placement
+  set lite_arrival [mean_flop_arrival lite_clk]
+}
+puts [format "after %d delay buffers: clk flops %.1f ps, lite_clk flops %.1f ps" $delay_count $clk_arrival $lite_arrival]
+
+# repair after the tree, hold at both corners
+hook repair
+repair_design_with_test_ports
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $top_hold_margin
+# inputs whose buffer the repair took out get one again
+buffer_ports -inputs
+detailed_placement
+check_placement -verbose
+
+write_db $out_dir/5_cts.odb
+write_def $out_dir/5_cts.def
+
+# clock and timing reports
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts_skew.rpt
+foreach corner {ss ff} {
+  report_clock_latency -scenes $corner -include_internal_latency > $report_dir/cts_latency_$corner.rpt
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $report_dir/cts_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $report_dir/cts_hold_$corner.rpt
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
