@@ -118,7 +118,7 @@ ci:
 	for level in $(LEVELS); do \
 	    if step $$level-final $$level:slack $$level:routing; then \
 	        step $$level-signoff-routed; \
-	        step $$level-equiv; \
+	        step $$level-equiv $$level-equiv; \
 	    else \
 	        step $$level-equiv-place; \
 	    fi; \

@@ -1258,8 +1258,11 @@ the next, and the order is cut into chains of equal length.
 A slice's chains run straight to top ports and pass through no other
 slice and no spine flop. The counts are constants of ``je_pkg`` and of
 the flow's settings. They are set from the flop counts of the first
-synthesis so that chains of both levels have about the same length, and
-the lengths are recorded with the first placement run.
+synthesis. The slice's chains hold 2,218 or 2,219 flops, the spine's
+``clk`` chains 3,895 or 3,896 and its ``lite_clk`` chain 76 (run record "First placement").
+The spine's ``clk`` chains are therefore about 1.75 times as long as the
+slice's. Seven of them would match, which needs three more scan ports on
+the top and is left for the next change of the port list.
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run
 at 100 MHz. In functional mode both are 0. Neither changes within a
@@ -1500,7 +1503,11 @@ pins on M5 and their supply pins on M6. The top routes signals on M2 to
 M7 and crosses the slices on M7 only. Power is on M8 and M9.
 
 The outline and utilization follow from the first synthesis and
-placement, which are recorded in ``runs/``. The slice's width is solved
+placement, and the spine's height from the first routing of the top, which
+are recorded in ``runs/`` (run records "First placement" and "Top clock
+trees and routing"). The spine was first sized
+at 58 % like the slices; global routing then crowded its edges under the
+slices' pin rows, and at 40 % it routes with no congestion. The slice's width is solved
 for the 2:3 aspect from the cell area after scan insertion at 58%
 starting utilization, plus the macro columns and their halos, and
 rounded up to the 1.728 um step. Starting utilization is the
@@ -1514,14 +1521,14 @@ and their halos.
    * - Figure
      - Value
    * - cells and scan flops per slice
-     - from the first placement run
+     - 60,547 cells, 17,751 scan flops at placement; 67,839 cells routed
    * - slice outline
-     - from the first placement run
+     - 124.416 x 186.840 um (2:3)
    * - slice starting utilization
-     - from the first placement run
+     - 57.46 %
    * - cells of the top logic
-     - from the first placement run
+     - 47,202 at placement; 54,389 routed
    * - die outline
-     - from the first placement run
+     - 398.304 x 453.600 um, spine 62.64 um tall
    * - top starting utilization
-     - from the first placement run
+     - 40 % in the spine
