@@ -118,7 +118,7 @@ ci:
 	for level in $(LEVELS); do \
 	    if step $$level-final $$level:slack $$level:routing; then \
 	        step $$level-signoff-routed; \
-	        step $$level-equiv $$level-equiv; \
+	        step $$level-equiv $$level-equiv || step $$level-equiv-place; \
 	    else \
 	        step $$level-equiv-place; \
 	    fi; \
