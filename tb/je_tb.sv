@@ -190,7 +190,7 @@ module je_tb;
   int beat_base = 0;
   int figure_cycles = 0;
 
-  // helpers
+  // reporting and waiting
 
   task automatic fail(input string text);
     errors++;

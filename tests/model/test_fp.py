@@ -260,7 +260,7 @@ class DirectedDouble(unittest.TestCase):
         self.assertEqual(f32_to_f64(0x00800000), as_double(2.0 ** -126))
 
 
-class Helpers(unittest.TestCase):
+class Conversions(unittest.TestCase):
     def test_f32_bits(self):
         self.assertEqual(f32_bits(1.0), 0x3F800000)
         self.assertEqual(f32_bits(-2.5), 0xC0200000)
