@@ -451,8 +451,20 @@ module je_contraction
   );
 
 `ifndef SYNTHESIS
+  // a netlist around this RTL starts anywhere, so checks wait for a reset held for eight cycles
+  bit [3:0] reset_cycles = '0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      if (reset_cycles != 4'd8) begin
+        reset_cycles <= reset_cycles + 1'b1;
+      end
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_cycles == 4'd8) begin
       assert (!(token[TRANSFER_STAGE] && waiting))
       else $error("two pair ends wait for the fold");
       assert (!take || !half_first[next_half] || !active || finish)

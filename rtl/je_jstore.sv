@@ -244,8 +244,20 @@ module je_jstore
   );
 
 `ifndef SYNTHESIS
+  // a netlist around this RTL starts anywhere, so checks wait for a reset held for eight cycles
+  bit [3:0] reset_cycles = '0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      if (reset_cycles != 4'd8) begin
+        reset_cycles <= reset_cycles + 1'b1;
+      end
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_cycles == 4'd8) begin
       assert (!(transfer && state != IDLE))
       else $error("partial sums handed over during a fold");
       assert (!(done && ready_valid && finished_count == 2'd2))

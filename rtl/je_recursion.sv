@@ -473,12 +473,24 @@ module je_recursion
   longint produced_cycle [1:4][35];
   longint produced_quartet [1:4][35];
 
+  // a netlist around this RTL starts anywhere, so checks wait for a reset held for eight cycles
+  bit [3:0] reset_cycles = '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_cycles != 4'd8) begin
+        reset_cycles <= reset_cycles + 1'b1;
+      end
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycle <= 0;
       last_gap <= 0;
       quartet <= 0;
-    end else begin
+    end else if (reset_cycles == 4'd8) begin
       cycle <= cycle + 1;
       if (start) begin
         quartet <= quartet + 1;
@@ -525,8 +537,7 @@ module je_recursion
           produced_quartet[issue_tag[lane].level][issue_tag[lane].index] <= issue_quartet[lane];
         end
       end
-      // the slice reset arrives through registers, so it is unknown for the first few edges
-      assert (rst_n !== 1'b1 || !overflow)
+      assert (!overflow)
       else $error("recursion tensor words overflow");
     end
   end

@@ -443,8 +443,20 @@ module je_slice_back
   );
 
 `ifndef SYNTHESIS
+  // a netlist around this RTL starts anywhere, so checks wait for a reset held for eight cycles
+  bit [3:0] reset_cycles = '0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      if (reset_cycles != 4'd8) begin
+        reset_cycles <= reset_cycles + 1'b1;
+      end
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_cycles == 4'd8) begin
       assert (!(recursion_start && head_order > 3'(MAX_L)))
       else $error("quartet of order %0d reached the recursion", head_order);
     end
