@@ -80,12 +80,20 @@ proc order_scan_chains {} {
       dict set successor $previous $inst
     }
   }
+  # A chain is rewired at its port, or at the port's own buffer. A buffer further up the exit path
+  # can also drive functional loads, and moving its input would move them too.
   set exits [dict create]
   foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      lassign [scan_source [$bterm getNet] $bterm] last pin
+      lassign [scan_source [$bterm getNet] $bterm] last
       if {$last ne ""} {
-        dict set exits $last $pin
+        set exit_pin $bterm
+        set port_net [$bterm getNet]
+        set driver [net_driver $port_net]
+        if {$driver ne "" && [is_scan_buffer [$driver getInst]] && [llength [$port_net getITerms]] == 1} {
+          set exit_pin [[$driver getInst] findITerm A]
+        }
+        dict set exits $last $exit_pin
       }
     }
   }
