@@ -8,3 +8,4 @@ run,level,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 004,je_slice,1,sign-off,30.0,0.0,5.5,,0,11882,,004-slice-signoff.rst
 005,je_top,1,global route (spine 58%),-133.6,-5455.1,-35.5,up to 144%,,150245,,005-top-route.rst
 005,je_top,1,routed (spine 40%),14.7,0.0,5.6,0,0,149769,54389,005-top-route.rst
+006,je_top,1,routed (scan exits fixed),8.1,0.0,6.6,0,0,149710,,006-top-equivalence.rst
