@@ -32,3 +32,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 124.416 x 186.840 um, 2:3 at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 23245
+max = 23246

@@ -83,3 +83,9 @@ load_ff = 4.0
 figure = "lane_cycles_per_quartet"
 value = "bench_quartet_cycles * bench_lanes"
 max = 100
+
+# outline fixed at RTL freeze: 398.304 x 453.600 um, two rows of three slices beside the spine
+[[goal]]
+figure = "die_area_um2"
+min = 180670
+max = 180671
