@@ -4,7 +4,8 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 set_thread_count $place_threads
 
-open_routed_stage 7_route
+# the top finishes from the stage that trims its lite_clk delay chain
+open_routed_stage [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "7_route"}]
 
 # fill every gap in the rows, taps kept
 filler_placement $fill_cells

@@ -126,7 +126,8 @@ TOP_ROUTED_ENV := SLICE_VIEW_DIR=build/je_slice $(HOOK_ENV)
 $(eval $(call content,build/je_top/cts.sha,build/je_top/4_place.odb $(TOP_ROUTED_INPUTS) flow/top_cts.tcl flow/lite_clk_delay.tcl flow/memory_clocks.tcl flow/scan_order.tcl,build/je_top/4_place.odb))
 $(eval $(call content,build/je_top/groute.sha,build/je_top/5_cts.odb $(TOP_ROUTED_INPUTS) flow/global_route.tcl,build/je_top/5_cts.odb))
 $(eval $(call content,build/je_top/route.sha,build/je_top/6_groute.odb $(TOP_ROUTED_INPUTS) flow/detail_route.tcl,build/je_top/6_groute.odb))
-$(eval $(call content,build/je_top/final.sha,build/je_top/7_route.odb $(TOP_ROUTED_INPUTS) flow/finish.tcl,build/je_top/7_route.odb))
+$(eval $(call content,build/je_top/balance.sha,build/je_top/7_route.odb build/je_top/7_route.spef $(TOP_ROUTED_INPUTS) flow/lite_clk_balance.tcl,build/je_top/7_route.odb))
+$(eval $(call content,build/je_top/final.sha,build/je_top/7_balance.odb $(TOP_ROUTED_INPUTS) flow/finish.tcl,build/je_top/7_balance.odb))
 
 build/je_top/5_cts.odb: build/je_top/cts.sha
 	$(call run_layout,je_top,flow/top_cts.tcl,5_cts,$(TOP_ROUTED_ENV))
@@ -137,8 +138,19 @@ build/je_top/6_groute.odb: build/je_top/groute.sha
 build/je_top/7_route.odb: build/je_top/route.sha
 	$(call run_layout,je_top,flow/detail_route.tcl,7_route,$(TOP_ROUTED_ENV))
 
+# The lite_clk delay chain was sized on the tree's estimate, and routing moves the clk tree's latest
+# sink, so the chain is trimmed again on the routed wires, each corner measured in a session of its own.
+BALANCE_ENV := $(TOP_ROUTED_ENV) BALANCE_SPEF=7_route
+build/je_top/7_balance.odb: build/je_top/balance.sha
+	$(call run_layout,je_top,flow/lite_clk_balance.tcl,balance_before_ss,$(BALANCE_ENV) BALANCE_SOURCE=7_route BALANCE_STEP=before CORNER=SS)
+	$(call run_layout,je_top,flow/lite_clk_balance.tcl,balance_before_ff,$(BALANCE_ENV) BALANCE_SOURCE=7_route BALANCE_STEP=before CORNER=FF)
+	$(call run_layout,je_top,flow/lite_clk_balance.tcl,balance_apply,$(BALANCE_ENV) BALANCE_SOURCE=7_route BALANCE_STEP=apply CORNER=SS)
+	$(call run_layout,je_top,flow/lite_clk_balance.tcl,balance_after_ss,$(BALANCE_ENV) BALANCE_SOURCE=7_balance BALANCE_STEP=after CORNER=SS)
+	$(call run_layout,je_top,flow/lite_clk_balance.tcl,balance_after_ff,$(BALANCE_ENV) BALANCE_SOURCE=7_balance BALANCE_STEP=after CORNER=FF)
+	@cat build/je_top/balance/report.txt
+
 build/je_top/final.odb: build/je_top/final.sha
-	$(call run_layout,je_top,flow/finish.tcl,final,$(TOP_ROUTED_ENV))
+	$(call run_layout,je_top,flow/finish.tcl,final,$(TOP_ROUTED_ENV) FINISH_SOURCE=7_balance)
 
 .PHONY: je_top-route je_top-final
 
