@@ -108,6 +108,50 @@ foreach {from to} {clk lite_clk lite_clk clk} {
     [expr {$crossing_failed ? "FAIL" : "pass"}]]
 }
 
+# paths across the slice boundary, for information, since the slice ports take half a period each side
+set slice_inputs {}
+set slice_outputs {}
+foreach pin [get_pins -of_objects $slices] {
+  if {[get_property $pin direction] eq "input" && ![string match */clk [get_full_name $pin]]} {
+    lappend slice_inputs $pin
+  } elseif {[get_property $pin direction] eq "output"} {
+    lappend slice_outputs $pin
+  }
+}
+# from register to register, because the top's own ports have budgets of their own
+set registers [all_registers -clock_pins]
+set register_inputs [all_registers -data_pins]
+set boundary_figures {}
+foreach {direction through} [list into $slice_inputs out_of $slice_outputs] {
+  foreach {delay check} {max setup min hold} {
+    set slack ""
+    foreach path [find_timing_paths -path_delay $delay -from $registers -through $through -to $register_inputs -group_path_count 1] {
+      set path_slack [get_property $path slack]
+      if {$slack eq "" || $path_slack < $slack} {
+        set slack $path_slack
+      }
+    }
+    lappend boundary_figures "$direction $check [ps $slack] ps"
+  }
+}
+file delete $report_dir/${stem}_slice_boundary.rpt
+foreach through [list $slice_inputs $slice_outputs] {
+  report_checks -path_delay min_max -from $registers -through $through -to $register_inputs -group_path_count 5 -digits 1 >> $report_dir/${stem}_slice_boundary.rpt
+}
+lappend lines "flat timing $mode $corner, across the slice boundary: [join $boundary_figures {, }]"
+
+# the five worst paths of each check, where they start and end
+foreach {delay check} {max setup min hold} {
+  set rank 0
+  foreach path [find_timing_paths -path_delay $delay -path_group $clock_groups -group_path_count 5 -sort_by_slack] {
+    if {[incr rank] > 5} {
+      break
+    }
+    lappend lines [format "flat worst %s %s %s %d: %s ps from %s to %s" $mode $corner $check $rank \
+      [ps [get_property $path slack]] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 # ports, for information
 set port_figures {}
 foreach group {inputs outputs} {
