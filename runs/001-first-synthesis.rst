@@ -52,8 +52,11 @@ The slice was synthesized at ``LANES`` = 2 and, from the same RTL, at
      - 275
      - +6
 
-Cell counts include one inverter for each flop, because ``DFFHQN`` has only
-an inverted output and the registers keep the RTL's polarity.
+Cell counts include each memory, and at the top each of the six slice
+instances, as one cell. An inverter stands behind 4,354 of the 17,751 flops
+of the slice at one lane, 5,066 of 21,726 at two lanes and 3,699 of 15,661
+at the top, because ``DFFHQN`` has only an inverted output and the
+registers keep the RTL's polarity.
 
 The synthesis estimate for the slice at one lane met the 952 ps clock with
 16 ps to spare, its latest path running from the Boys engine's forwarding
@@ -93,6 +96,40 @@ then had to match for every value. With those values taken as free
 (``golden_x: dont_care``) and the run started from a reset, both levels were
 proved equal to their RTL in 23 seconds together. A netlist with one AND gate
 turned into an OR gate was then reported as not equal, after 20 minutes.
+
+Corrections
+-----------
+
+The specification gave the slice as 90,029 cells at two lanes and 57,838 at
+one. Those figures were quoted when ``LANES`` was set to 1 (commit
+``4466c12``), from a synthesis made before the synthesis script and the run
+records were committed, and no report of it was kept. The synthesis script
+of ``make synth``, run on the RTL of that commit with the constraints of the
+base, gives 57,526 cells in a netlist identical to that of the base RTL. Run
+on the base RTL with ``LANES`` set to 2, it gives the 89,480 cells, 21,726
+flops, 211 clock gates and +20 ps of the table above. The top's 41,341 cells
+come back on the RTL of the commit that added this record (``b84e796``). The
+same script without its kept registers gives 55,268 cells at one lane, so
+the quoted figures do not come from a run that dropped registers either.
+Later RTL changes moved the top to 41,664 cells (commit ``b8bcbec``, seven
+spine chains) and 41,193 (commit ``4f146fd``, the scan input stages). The
+specification now quotes this record.
+
+An earlier version of this record said that the cell counts hold one
+inverter for each flop. The netlists hold far fewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - slice cells at two lanes and at one, in the specification
+     - 90,029 and 57,838
+     - 89,480 and 57,526
+   * - inverters behind flops, slice at one lane
+     - one for each of the 17,751 flops
+     - 4,354, of 7,872 inverters in all
 
 Not checked here: timing with placed wires, hold, and any figure at the fast
 corner.
