@@ -22,3 +22,5 @@ run,level,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 014,je_top,1,routed (M8 and M9 at 2 um; hold margin 10 ps),48.0,0.0,10.2,,0,149862,,014-top-at-budgets.rst
 014,je_top,1,routed (wires over the slices spaced),66.5,0.0,10.5,,0,149968,55331,014-top-at-budgets.rst
 014,je_top,1,sign-off,82.3,0.0,8.0,,0,149968,55331,014-top-at-budgets.rst
+015,je_top,1,routed (lite_clk chain trimmed by Vt swaps),66.5,0.0,8.5,,0,149968,55331,015-lite-clk-trim.rst
+015,je_top,1,flat timing func SS and FF,12.9,0.0,8.5,,,,,015-lite-clk-trim.rst
