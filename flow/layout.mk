@@ -69,6 +69,14 @@ build/je_top/je_top.png: build/je_top/4_place.odb build/je_slice/je_slice.lef fl
 	PICTURE_DEF=build/je_top/4_place.def SLICE_LEF=build/je_slice/je_slice.lef PICTURE=$@ PICTURE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash flow/picture.tcl > build/je_top/picture.log 2>&1 || { tail -5 build/je_top/picture.log; exit 1; }
 
+build/je_slice/je_slice_routed.png: build/je_slice/final.odb flow/picture.tcl
+	PICTURE_DEF=build/je_slice/final.def PICTURE=$@ PICTURE_WIDTH=640 PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/picture.tcl > build/je_slice/picture_routed.log 2>&1 || { tail -5 build/je_slice/picture_routed.log; exit 1; }
+
+build/je_top/je_top_routed.png: build/je_top/final.odb build/je_slice/je_slice.lef flow/picture.tcl
+	PICTURE_DEF=build/je_top/final.def SLICE_LEF=build/je_slice/je_slice.lef PICTURE=$@ PICTURE_WIDTH=800 PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/picture.tcl > build/je_top/picture_routed.log 2>&1 || { tail -5 build/je_top/picture_routed.log; exit 1; }
+
 .PHONY: je_slice-place je_top-place pictures floorplan-check
 
 je_slice-place: build/je_slice/4_place.odb $(SLICE_VIEWS)
@@ -77,7 +85,7 @@ je_slice-place: build/je_slice/4_place.odb $(SLICE_VIEWS)
 je_top-place: build/je_top/4_place.odb
 	@grep -h "^worst slack\|^tns\|^Design area" build/je_top/4_place.log | paste -sd' ' | sed 's/^/je_top placed: /'
 
-pictures: build/je_slice/je_slice.png build/je_top/je_top.png
+pictures: build/je_slice/je_slice.png build/je_top/je_top.png build/je_slice/je_slice_routed.png build/je_top/je_top_routed.png
 
 # floorplan and scan targets, checked on both placed levels before the step fails
 floorplan-check: $(LEVELS:%=build/%/4_place.odb)

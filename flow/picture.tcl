@@ -6,9 +6,15 @@ if {[info exists ::env(SLICE_LEF)]} {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros, with the supply straps hidden
+# cells and macros, with the supply straps hidden, and a routed layout's signal wires
 set hidden {}
-foreach layer {M5 M6 M8 M9} {
-  lappend hidden -display_option [list Layers/$layer false]
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  foreach nets {Power Ground} {
+    lappend hidden -display_option [list Nets/$nets false]
+  }
+} else {
+  foreach layer {M5 M6 M8 M9} {
+    lappend hidden -display_option [list Layers/$layer false]
+  }
 }
 save_image -width $::env(PICTURE_WIDTH) {*}$hidden $::env(PICTURE)
