@@ -6,7 +6,10 @@ in it. Each finding below comes with the case that fails, worked by hand, and
 the test or run that now covers it. Findings R1 to R7 come from the first
 review of the plan. Findings C1 to C6 come from a second reading of the plan
 and the requirements; nothing was run for either review. Finding D1 came up
-while the recursion was built.
+while the recursion was built. Findings E1 to E4 come from a review of the
+plan of the two changes after netlist freeze, ket screening and the sticky
+FP64 flag, against the specification of the base revision, by a reviewer
+who had no part in that plan; nothing was run for it either.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +58,9 @@ while the recursion was built.
      - Two threshold registers, one per ket buffer, with the compare at the
        ket store's read port; the base keeps the buffer select of every ket
        word as the register ``ket_read_buffer``.
-     - the bench of the ket screening change (two overlapped batches with
-       different thresholds)
+     - bench ``screen_overlap``: three batches with thresholds 120, 132
+       and 112, each written while pairs of the batch before are still at
+       work, bit-exact against the model
    * - R6
      - Spine ``clk`` registers balanced to slice flops sit 260 to 480 ps
        after the ``lite_clk`` registers, so paths between the clocks need
@@ -134,3 +138,56 @@ while the recursion was built.
        after any producer, and later than 6 cycles after its latest producer
        only while every recursion FMA is busy.
      - assertions in ``je_recursion`` on every step, in every bench run
+   * - E1
+     - A density word holds two densities. With one skip bit for the word,
+       the OR of the two compares drops ``D0`` of every s ket and ``D34`` of
+       every ``L_ket`` = 4 ket, since the pad half has exponent 0, and the
+       AND keeps the products of the small half of a word such as {8.0,
+       2^-37} at threshold 100.
+     - serious (ket screening change)
+     - Each half is compared on its own, and two skip bits a word travel
+       through the density fetch; lane issue takes the bit of the half
+       that it issues.
+     - bench ``screen_halves``: ``L_ket`` = 0 and 4 kets, and ``L_ket`` =
+       1 and 2, with the halves of each word on either side of threshold
+       100, bit-exact against the model; bench ``screen_thresholds`` at
+       thresholds 0, 1, 254 and 255
+   * - E2
+     - An s pair whose last ket is an s ket with ``D0`` = 1e-30, at
+       threshold 100. If screening only holds back issue, that product
+       never issues, the pair never finishes, its window half, density word
+       and buffer are never released, and the input stream stops.
+     - serious (ket screening change)
+     - A screened product keeps its issue slot and makes no add, and
+       ``kappa`` advances over it in RTL and model alike; lane issue never
+       waits for a product that will not issue.
+     - bench ``screen_drain``: pairs whose last ket is screened whole, and
+       a batch in which every ket is screened, each segment ending with the
+       buffer free, the stream drained and the slices idle
+   * - E3
+     - Finite FP32 products cannot overflow an FP64 sum, while ``mul32(2^64,
+       2^64)`` is infinite and ``mul32(inf, 0)`` a NaN without an FP64 flag,
+       so a flag taken from the FP64 exceptions never fires. A flag taken
+       from every adder output sets from stale operands in idle cycles (a
+       sum left at NaN sets it again after every clear) and is unknown in
+       four-state simulation.
+     - serious (flag change)
+     - The flag is set by a valid FP64 add, a lane partial sum or a fold,
+       whose result has an all-ones exponent; only valid results count and
+       a set wins over a clear.
+     - bench ``flag_values``: an infinite product, infinity times zero, a
+       NaN density, a clean pair after each, clean pairs after a clear, and
+       a clear while screened products follow the flagged one; bench
+       ``flag_reset``: each reset alone in mid-traffic; ``make xcheck`` on
+       ``screen-flag``
+   * - E4
+     - The slice's eight chains are 2,219 and 2,218 flops long, and the
+       floorplan check fails a spread above one. The sixteen threshold
+       flops and the skip flops of the density fetch joined to the nearest
+       chain grow one or two chains by eight or more.
+     - minor
+     - The change script deals new flops to the shortest chains of their
+       clock, and the hold buffers on the new links count against the 2%
+       of cells that a change may add or move.
+     - ``make scan-check`` and the floorplan check on the database of each
+       change

@@ -9,6 +9,10 @@ and status registers, and ``irq`` signals the interrupt. This document
 gives what can be observed at those ports. The arithmetic of the results
 is given in the Hemp-JE specification, in its sections Arithmetic, Slice
 and Top, and the reference model in ``model/`` repeats it bit for bit.
+The block comes in the revisions ``base``, ``screen`` and
+``screen-flag`` (Hemp-JE specification, Revisions). The ports are the
+same in all three, and a rule that holds only in some of them names
+them.
 
 Ports
 -----
@@ -224,7 +228,8 @@ Header word
      - ``lb``
    * - 23:16
      -
-     - reserved for the screening threshold
+     - screening threshold ``T`` (``screen`` and ``screen-flag``),
+       ignored in ``base``
      - pair identifier, bits 7:0
    * - 31:24
      -
@@ -240,8 +245,7 @@ Header word
      - E words ``NE``
 
 The host must send the remaining bits as 0. The block does not read them,
-nor any field of a Boys table header but the kind. The screening
-threshold is ignored by this revision.
+nor any field of a Boys table header but the kind.
 
 .. list-table:: Packet lengths
    :header-rows: 1
@@ -301,6 +305,21 @@ values are FP32.
 density of canonical index ``k``, with the normalization, ``1/q`` and
 ``(-1)^(t + u + v)`` applied by the host. A batch without kets has ``W``
 = 1, a ket count of 0 and one zero data word.
+
+In ``screen`` and ``screen-flag`` a density ``D[k]`` whose biased
+exponent field (bits 30:23) is below the batch's threshold ``T``, both
+taken as unsigned numbers, is screened. Its products with the R terms of
+every bra term are left out of the Hermite J of every pair of the batch.
+Leaving a product out is not the same as a zero density, since zero
+times an infinite R term is a NaN. Each batch is screened with the
+threshold of its own header, also while pairs of the batch before it are
+still at work. ``T`` = 0 screens nothing and gives the results of the
+base revision. ``T`` = 255 screens every density but infinities and NaNs,
+which are never screened, and a pair whose products are all screened
+returns +0 for every J term. Results follow the reference model bit for
+bit, and screening changes nothing else at the ports: the input stream,
+the buffer release, the quartet counters and the output behave as in
+``base``.
 
 A ket with ``L_ket`` from 5 to 7 is read but contributes nothing, because
 each of its quartets has ``L`` above 4. Its record length follows the
@@ -472,7 +491,8 @@ writes. Reads have no side effects.
      - WO
      - 0
      - ``clear_counters``: a write of 1 clears ``PAIR_COUNT``,
-       ``BEAT_COUNT`` and the quartet counters of all slices
+       ``BEAT_COUNT`` and the quartet counters of all slices, and in
+       ``screen-flag`` the FP64 flags of all slices
    * - 0x008
      - ``STATUS``
      - 0
@@ -561,7 +581,9 @@ writes. Reads have no side effects.
      - 3
      - RO
      - 0
-     - reserved for an FP64 overflow and invalid flag, reads 0
+     - FP64 flag: in ``screen-flag`` the sticky FP64 overflow and invalid
+       flag of slice ``i`` (FP64 flag below), 0 in ``base`` and
+       ``screen``
    * -
      -
      - 31:8
@@ -595,6 +617,25 @@ response.
 accepts no beat later than four ``clk`` cycles after the ``B`` response.
 A packet stopped between beats continues when ``run`` returns to 1.
 
+FP64 flag
+~~~~~~~~~
+
+In ``screen-flag``, bit 3 of ``SLICE_STATUS``\ i is set when slice ``i``,
+contracting a pair, makes an FP64 add whose result is an infinity or a
+NaN, in one of its partial sums or in the fold of the sums (Hemp-JE
+specification, Slice control). A screened product makes no add and sets
+nothing. In practice the flag shows a pair with an infinite or NaN
+product or density, and that pair's Hermite J then holds an infinity or
+a NaN. Which slice takes a pair is not seen at the ports, so the host
+reads all six.
+
+Once set, the bit stays set until a write of 1 to ``clear_counters`` or
+a core reset clears it, and ``lite_rst_n`` alone does not change it. A
+read accepted after the last output beat of a pair shows the flag if
+that pair set it. After ``clear_counters`` the bit reads 0 from eight
+``clk`` cycles after the ``B`` response on, like the quartet counters,
+unless a pair at work sets it again.
+
 Resets
 ------
 
@@ -619,13 +660,15 @@ least four cycles of its domain's clock.
        ``wready``, ``arready``) are 0 while the core is in reset.
        ``CONTROL`` and ``IRQ_ENABLE`` keep their values, so the input
        stream resumes when the reset ends if ``run`` is 1. The Boys table
-       keeps its contents.
+       keeps its contents. In ``screen`` and ``screen-flag`` the slices'
+       screening thresholds clear to 0, and in ``screen-flag`` the FP64
+       flags clear.
    * - ``lite_rst_n`` alone
      - The AXI4-Lite logic resets. ``CONTROL`` and ``IRQ_ENABLE`` clear,
        so the input stream stops and ``irq`` is 0, and a transaction in
        progress is dropped without a response. The core keeps
-       ``IRQ_STATUS``, the counters and its work, and finishes the pairs
-       that it holds.
+       ``IRQ_STATUS``, the counters, the FP64 flags and its work, and
+       finishes the pairs that it holds.
    * - both
      - Everything above resets, except the Boys table contents.
    * - either
@@ -699,6 +742,9 @@ Requests that meet
    * - An event and ``clear_counters`` acting on the same counter in one
        core cycle
      - The order is free, and the event may or may not be counted.
+   * - An add that sets the FP64 flag of a slice in the core cycle in
+       which ``clear_counters`` clears it (``screen-flag``)
+     - The flag stays set.
    * - A bra pair arrives while the queue has fewer than ``1 + W`` free
        words
      - The input stream accepts no beat after the pair's header until

@@ -49,9 +49,171 @@ The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
 
 The sizing parameter ``LANES`` (lanes per slice) is a constant of the
 package ``je_pkg`` and is never overridden on an instance. It is 1. The
-first synthesis gave 90,029 cells a slice at two lanes and 57,838 at one,
-and one lane brings six slices and the top nearest the planned 300,000
-cells (the first synthesis record in ``runs/`` gives the figures).
+first synthesis gave 89,480 cells a slice at two lanes and 57,526 at one,
+and 41,341 at the top, with each memory and each slice instance counted as
+one cell (run record "First synthesis"). One lane comes nearest the
+requirements' estimate of about 300,000 cells, at 386,497 in all.
+
+The planned size is therefore about 386,000 cells after synthesis, 57,520
+standard cells a slice and 41,186 at the top, where the requirements
+estimate about 300,000 (45,000 a slice and 30,000 at the top). The
+difference is state. The estimate took a sixth of a slice's 45,000 cells
+as flops (7,500), while the slice holds 17,751. The R window (2,240
+flops), the level file (992) and the live and fold banks of the partial
+sums (4,480) alone hold more than the estimate gave the whole slice. The
+same share of the top's 30,000 would be 5,000 flops, and the top holds
+15,709, of which 9,728 are in the back-transform's ``acc_z`` table (3,840)
+and result ring (1,024), and in the collector's pair buffer (4,864). The
+other cells are about 6% above the estimate in the slice (39,769 against
+37,500) and 2% above it at the top (25,477 against 25,000).
+
+The tables below give the standard cells and flops of each unit, from a
+synthesis of the RTL of commit ``4f146fd``, the last to change it, with
+the project's script and the module hierarchy kept. Its cell count and mix
+equal those of the flat synthesis. Memories are not counted. The top has
+the 48 scan input stages (Scan) that it did not have at the first
+synthesis.
+
+.. list-table:: Slice cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - port registers
+     - 963
+     - 434
+   * - broadcast input
+     - 747
+     - 285
+   * - ket store
+     - 485
+     - 219
+   * - Boys table
+     - 158
+     - 74
+   * - descriptor input
+     - 668
+     - 532
+   * - control
+     - 1,084
+     - 372
+   * - quartet setup
+     - 7,384
+     - 1,030
+   * - Boys evaluator
+     - 9,486
+     - 1,840
+   * - record queue and region state of the back half
+     - 3,110
+     - 1,021
+   * - recursion and level file
+     - 8,403
+     - 2,123
+   * - R banks
+     - 919
+     - 256
+   * - crossbar and R window
+     - 3,715
+     - 2,341
+   * - density fetch
+     - 1,223
+     - 550
+   * - lanes and partial sums (live and fold banks)
+     - 15,040
+     - 5,788
+   * - fold adder and J store
+     - 3,597
+     - 724
+   * - drain
+     - 538
+     - 162
+   * - slice
+     - 57,520
+     - 17,751
+
+.. list-table:: Top cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - slice port registers and scan input stages
+     - 2,605
+     - 679
+   * - stream input
+     - 926
+     - 542
+   * - bra queue
+     - 683
+     - 32
+   * - dispatcher
+     - 721
+     - 352
+   * - broadcast
+     - 1,565
+     - 1,050
+   * - collector
+     - 5,650
+     - 4,986
+   * - back-transform
+     - 27,371
+     - 7,656
+   * - stream output
+     - 1,000
+     - 261
+   * - control registers
+     - 659
+     - 147
+   * - resets
+     - 6
+     - 4
+   * - top
+     - 41,186
+     - 15,709
+
+Layout adds hold buffers, repair buffers and the clock trees. The routed
+slice and top below are those of run records "Slice signed off" and "Top
+routed at the specification's budgets", counted without fill, taps and
+memories. Repair also took out 319 buffers and inverters of the slice's
+synthesis and 10 of the top's, which the repair row nets out.
+
+.. list-table:: Cells added by layout
+   :header-rows: 1
+
+   * - Cells
+     - Slice
+     - Top
+     - Block
+   * - after synthesis
+     - 57,520
+     - 41,186
+     - 386,306
+   * - hold buffers
+     - 4,678
+     - 5,645
+     - 33,713
+   * - repair buffers and inverters
+     - 3,219
+     - 6,128
+     - 25,442
+   * - clock tree and memory clock buffers, ``lite_clk`` delay chain
+       included
+     - 1,113
+     - 1,622
+     - 8,300
+   * - port buffers
+     - 448
+     - 573
+     - 3,261
+   * - tie cells
+     - 99
+     - 177
+     - 771
+   * - routed
+     - 67,077
+     - 55,331
+     - 457,793
 
 Arithmetic
 ----------
@@ -183,6 +345,42 @@ header beat until its last word has been written, so no quartet mixes
 two tables. Table contents survive a core reset, and after power-up the
 host loads the table before the first batch.
 
+Revisions
+---------
+
+The block is delivered in three revisions. The base revision is the
+design frozen at netlist freeze. Each later revision is the one before
+it with one functional change to the slice, and its RTL differs from
+the base only by the changes of its steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Contents
+   * - ``base``
+     - The frozen design. The screening threshold of a ket batch header
+       is ignored, and bit 3 of the slice status word reads 0.
+   * - ``screen``
+     - ``base`` with ket screening (Ket store, Density fetch, Lanes and
+       partial sums). Bit 3 of the status word still reads 0.
+   * - ``screen-flag``
+     - ``screen`` with the sticky FP64 overflow and invalid flag in bit 3
+       of the status word (Slice control).
+
+Each change is made once in ``je_slice`` and appears in all six
+instances. The top (``je_top`` and every spine module) is the same in
+every revision, and so are its netlist, placement, clock tree, pins and
+outline. Only the slice's views change. The RTL, testbench, reference
+model and test cases of the base stay as they are. Each change is a step
+in ``eco/``, ``eco/screen`` and then ``eco/flag``, holding a patch of the
+RTL, a patch of the testbench, model and case generator, and the layout
+scripts that make the change on the database of the step before. A
+revision's sources are a copy of the base's with the patches of its steps
+applied in order. ``make REVISION=NAME`` builds one revision, and
+``base`` is the default. Each revision has its own sign-off
+configuration at both levels, with the limits of the base.
+
 Input stream
 ------------
 
@@ -305,8 +503,29 @@ every slice has released it.
 
 ``ket_read_buffer`` is the buffer select of the density word at the macro
 outputs, one cycle before the word is registered as ``density_data``. It
-is kept as a named register for the screening change (see Later
-changes). Record reads have their own ``record_read_buffer``.
+is kept as a named register so that the screening compare can reach it.
+Record reads have their own ``record_read_buffer``.
+
+In the ``screen`` and ``screen-flag`` revisions the ket store screens
+the density words. It keeps two 8-bit threshold registers, one for each
+ket buffer. When the header word of a ket batch is written to address 0
+of a buffer, bits 23:16 of that word are loaded into the buffer's
+register, so a batch arriving in one buffer never changes the threshold
+of the batch being contracted from the other (design review R5). Boys
+table beats load neither register, and the slice reset clears both to 0.
+
+The compare sits at the read port. The register that ``ket_read_buffer``
+selects is compared with the biased exponent field (bits 30:23) of each
+half of the density word leaving the macro, ``D[2i]`` in bits 31:0 and
+``D[2i + 1]`` in bits 63:32. A half is screened when its exponent field
+is below the threshold, both taken as unsigned numbers, whatever its
+sign. The two skip bits are registered with ``density_data``. A
+threshold of 0 screens nothing, so a stream made for the base revision,
+whose reserved field is 0, gives exactly the base results. A threshold
+of 255 screens every value but infinities and NaNs. The pad half after
+the last density of a record (value 0, exponent field 0) is screened at
+any threshold of 1 or more, and no product reads it. Record reads are
+not screened.
 
 Boys table
 ~~~~~~~~~~
@@ -354,6 +573,22 @@ data fields of a marker record are don't-care, and so are the seeds above
 The status word is formed here (see Slice ports). Busy means that a
 descriptor slot is held. ``config_clear`` wins over a quartet counted in
 the same cycle.
+
+In the ``screen-flag`` revision bit 3 of the status word is the sticky
+FP64 overflow and invalid flag. It is set by a valid FP64 add whose
+result has an all-ones exponent field (bits 62:52), which is an infinity
+or a NaN. The adds that count are the lane partial-sum adds of products
+that issue and the fold adds. A screened product makes no add and sets
+nothing. The adders compute on stale operands in idle cycles, and those
+results set nothing. The J store's queue writes, the copies of a fold
+with ``m`` = 1 and the back-transform at the top do not count either
+(design review E3). Finite FP32 products cannot overflow an FP64 sum, so
+in practice the flag shows an infinite or NaN product or density. The
+flag is cleared by the slice reset and by ``config_clear``, in the same
+cycle as the quartet counter, and a set in the same cycle as a clear
+wins. Once set it stays set until one of them. It is taken only from adds
+whose valid bit is set, so in four-state simulation it is 0 after reset
+and never unknown.
 
 FP32 engine
 ~~~~~~~~~~~
@@ -616,7 +851,9 @@ For each window half, once its load has started, the density fetch
 reads the record's ``ceil(H(L_ket) / 2)`` density words from the ket
 store, from the record's density address on. It keeps up to eight words
 requested or waiting in its queue. The lanes release a word after its
-last product.
+last product. In the screen revisions each queue entry keeps the two
+skip bits of its word, and they reach lane issue with the word (design
+review E1).
 
 Lanes and partial sums
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -657,6 +894,27 @@ or when a product into the same sum issued in the last three cycles,
 which ``m`` rules out in every class. With two lanes the products of one
 cycle share one density word, and lane 1 waits a cycle when its product
 needs the next word, which never happens in the ``L`` = 4 classes.
+
+In the screen revisions lane issue takes, for product ``(b, k)``, the
+skip bit of the half of the head word that holds ``D[k]`` (half ``k mod
+2``). The skip belongs to ``D[k]``, so every bra term of a screened ket
+term is skipped. A screened product keeps its issue slot and its place
+in the deal, and ``kappa`` advances over its ket term exactly as over one
+that issues (design review E2). It adds nothing, and its sum keeps its
+value. This is no add at all rather than an add of zero, which would set
+the sticky flag of ``screen-flag`` on an infinite sum:
+
+.. code-block:: text
+
+   S[b][r] = add64(S[b][r], fp64(p(b, k)))   unless D[k] is screened
+
+The fold order, the J words, the pair's finish, the window release and
+the release of the density word and of the ket buffer follow the same
+schedule as without screening. Lane issue never waits for a screened
+product, so the stall term that screening adds to lane issue is zero
+cycles and every class keeps the rate of the base revision. A quartet
+whose products are all screened is contracted and counted like any
+other.
 
 The live bank holds one entry for each ``(b, r)`` at ``entry = b * m +
 r``, 35 in all, and each entry carries a valid bit and the parity of its
@@ -774,24 +1032,6 @@ priority.
      - dispatcher
      - ``1 + W`` words a pair, one a cycle
 
-Later changes
-~~~~~~~~~~~~~
-
-Two changes follow netlist freeze, and the base revision keeps the points
-where they attach.
-
-Ket screening adds two 8-bit threshold registers, one for each ket
-buffer. Each is loaded from bits 23:16 of the header word when that word
-is written to address 0 of its buffer, so a batch arriving in one buffer
-does not change the threshold of the batch being contracted from the
-other. The compare sits at the ket store's read port and takes the
-threshold that ``ket_read_buffer`` selects, against the FP32 exponent
-fields of the density word leaving the macro. A skip bit travels with
-each density word through the density fetch to lane issue.
-
-The sticky FP64 overflow and invalid flag of the next stepping takes bit
-3 of the slice status word, which reads 0 in the base revision.
-
 Slice ports
 -----------
 
@@ -885,7 +1125,8 @@ Slice ports
    * - ``config_clear``
      - in
      - 1
-     - one-cycle pulse, clears the quartet counter
+     - one-cycle pulse, clears the quartet counter and, in
+       ``screen-flag``, the FP64 flag
 
 Every slice port is driven by a flop or lands on a flop inside the slice.
 Broadcast messages come at most one in four cycles. A Boys table's header
@@ -919,7 +1160,8 @@ it rises is kept. ``test_mode`` is not used in the slice.
    * - 2
      - ket buffer 1 free
    * - 3
-     - reserved for the FP64 overflow and invalid flag, reads 0
+     - FP64 overflow and invalid flag, sticky (``screen-flag``), 0 in
+       ``base`` and ``screen``
    * - 7:4
      - zero
    * - 31:8
@@ -1146,6 +1388,11 @@ switches. The (2, 2) class has 100 products and sets the rate. Setup, Boys
 evaluation, recursion and window load of later quartets run ahead of the
 contraction, and the next pair's descriptor waits in the slice.
 
+Ket screening leaves the rate as it is. A screened product takes its
+issue slot like any other, so the stall term that screening adds to lane
+issue is zero cycles, and the throughput goal holds unchanged in every
+revision.
+
 The unit benches measured the following at ``LANES`` = 1. The back-end
 bench (``tests/unit/back``) drives the back half alone with pairs of one
 class and six kets each.
@@ -1204,6 +1451,20 @@ together. The chain shrinks from SS to FF more than the wire-heavy
 flavours, so a single chain serves both corners. The target is 20 ps
 between the latest sinks of the two clocks at each corner, as the
 routed top's latency reports give them (``make targets``).
+
+Routing moves the ``clk`` tree's latest sink by up to about 35 ps from
+the estimate at the tree step, so the chain is trimmed again on the
+routed top. That stage times each corner in a session of its own with
+the routed parasitics, measures how far each chain buffer moves the
+latest ``lite_clk`` sink in each threshold voltage, and swaps the
+buffers to the mix that leaves the larger of the two gaps least. The
+three flavours of ``BUFx2`` have the same footprint and pins, so the
+wiring stays as routed. An LVT or RVT buffer slows about three times as
+much at SS as at FF, against 1.6 times for the ``clk`` tree, which
+bounds what the swaps can do. Every ``clk`` to ``lite_clk`` hold path
+loses the amount that ``lite_clk`` moves at FF, and these paths hold the
+top's worst hold slack after the trim (run record "lite_clk trimmed on
+the routed top").
 
 The rising edges of ``lite_clk`` fall on every other rising edge of
 ``clk``, so paths between the two clocks are timed as synchronous and
@@ -1467,12 +1728,28 @@ at an AXI4-Lite output buffer (limit 0.32 ns) with the default spacing
 Every slice port is driven by a flop or lands on a flop inside the
 slice, and the spine registers its side too. A path between the two
 therefore holds no logic, and the whole cycle goes to the wire along the
-spine and into the slice. The slice's constraints start from half
-the period (476 ps) outside each port. They are replaced by budgets
-from flat timing at the top, which are kept in the slice's own
-configuration. The broadcast bus is the longest of these runs, from the
-dispatcher at the west end to the easternmost slices, and it is
-pipelined along the spine if flat timing needs it.
+spine and into the slice. The slice's constraints give half the period
+(476 ps) outside each port, and its configuration keeps that split. The
+broadcast bus is the longest of these runs, from the dispatcher at the
+west end to the easternmost slices.
+
+Flat timing (``make flat-timing``) reads both routed netlists with each
+level's parasitics in every copy and confirms the split. On the layouts
+signed off at commit ``1dea0ff``, register-to-register paths into the
+slices have 191.7 ps of setup slack at SS and 53.8 ps of hold slack at
+FF, and paths out of them 252.7 ps and 22.0 ps. The worst flat setup
+path, +12.9 ps at SS, lies inside each slice copy, from
+``density_third[0][2]`` in the contraction to bit 30 of the first
+multiplier stage of lane 0, where the slice's own sign-off reads
++24.9 ps. Of the difference, 10.0 ps comes from the parasitics: the
+flow extracts its own SPEF, which holds 10% more capacitance than the
+sign-off's extraction of the same DEF (79.0 pF against 71.7 pF in the
+slice), and flat timing with the sign-off's parasitics of both levels
+reads +22.9 ps. The remaining 2.0 ps comes from the slew of the slice's
+clock from the top's tree, which moves the clock to output of the launch
+flop and the setup of the capture flop (run record "lite_clk trimmed on
+the routed top"). Changes inside the slice take their margin from the
+slice's own sign-off figure.
 
 Floorplan
 ---------
@@ -1626,13 +1903,15 @@ and their halos.
    * - Figure
      - Value
    * - cells and scan flops per slice
-     - 60,547 cells, 17,751 scan flops at placement; 67,839 cells routed
+     - 57,520 cells after synthesis, 60,583 placed and 67,077 routed, with
+       17,751 scan flops (the layout of run record "Slice signed off")
    * - slice outline
      - 124.416 x 186.840 um (2:3)
    * - slice starting utilization
      - 57.46 %
    * - cells of the top logic
-     - 47,202 at placement; 54,389 routed
+     - 41,186 after synthesis, 46,835 placed and 55,331 routed (the layout
+       of run record "Top routed at the specification's budgets")
    * - die outline
      - 398.304 x 453.600 um, spine 62.64 um tall
    * - top starting utilization
