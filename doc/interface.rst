@@ -677,10 +677,12 @@ least four cycles of its domain's clock.
        command is created or repeated by a reset, and a command whose
        write got its ``B`` response before the reset has taken effect.
 
-The table gives the last edge at which each output may still show its
-old value. Edges are rising edges of the domain's clock, counted from 1
-at the first edge that samples the pin low, and the output is sampled at
-the edge.
+The table gives the edge by which each output reads 0. Edges are rising
+edges of the clock named in the table, counted from 1 at the first edge
+of that clock after the pin falls, and the output is sampled at the
+edge. The core cannot tell which of its edges meet a ``lite_clk`` edge,
+so the figure for ``s_axis_tready`` after ``lite_rst_n`` is that of the
+later case, in which ``clk`` edge 1 meets no ``lite_clk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -711,7 +713,7 @@ the edge.
      - 5 of ``lite_clk``
    * - ``lite_rst_n``
      - ``s_axis_tready``
-     - 8 of ``clk``
+     - 9 of ``clk``
 
 A beat or register write accepted before the logic behind it enters
 reset is lost with the rest of that domain's state. A transfer that the

@@ -14,7 +14,7 @@ module je_reset_monitor (
   input logic   irq
 );
 
-  // edge, counted from 1 at the first that samples the pin low, from which each output reads 0
+  // edge, counted from 1 at the first edge of its clock after the pin falls, from which each output reads 0
   localparam int READY_EDGES = 3;
   localparam int VALID_EDGES = 5;
   localparam int CORE_TO_LITE_EDGES = 6;
@@ -22,7 +22,8 @@ module je_reset_monitor (
   localparam int LITE_READY_EDGES = 3;
   localparam int LITE_VALID_EDGES = 4;
   localparam int LITE_IRQ_EDGES = 5;
-  localparam int LITE_TO_CORE_EDGES = 8;
+  // the later phase, in which clk edge 1 meets no lite_clk edge
+  localparam int LITE_TO_CORE_EDGES = 9;
 
   int errors = 0;
   int core_edges = 0;
@@ -30,6 +31,9 @@ module je_reset_monitor (
   int lite_core_edges = 0;
   bit [7:0] core_reported = '0;
   bit [7:0] lite_reported = '0;
+
+  // falls of lite_rst_n alone, with clk edge 1 on a lite_clk edge (0) or between two (1)
+  int lite_falls [2];
 
   task automatic report(input bit is_core, input int which, input string text);
     if (is_core ? !core_reported[which] : !lite_reported[which]) begin
@@ -45,6 +49,9 @@ module je_reset_monitor (
 
   // edges that sampled each pin low
   always @(posedge clk) begin
+    if (rst_n && !lite_rst_n && lite_core_edges == 0) begin
+      lite_falls[cycle[0]]++;
+    end
     core_edges = rst_n ? 0 : core_edges + 1;
     lite_core_edges = lite_rst_n ? 0 : lite_core_edges + 1;
     if (rst_n) begin

@@ -778,45 +778,18 @@ module je_tb;
     expect_register(PAIR_COUNT, '1, 32'h0, "PAIR_COUNT cleared after rst_n");
   endtask
 
-  // lite_rst_n alone
-  task automatic test_reset_lite();
-    int limit;
-    int saved;
+  // a read offered at the first lite edge that samples lite_rst_n low is dropped
+  task automatic read_at_lite_reset();
     bit done;
     logic [31:0] data;
-    longint stop_cycle;
-    load_case("reset");
-    reset_both();
-    enable(32'h7);
-    u_sink.ready_percent = 100;
-    limit = int'(info[0]);
-    stream_to(limit);
-    wait_group(0, 3, 100000, "lite reset");
+    u_lite.read(PAIR_COUNT, data, done);
+    if (done) begin
+      fail("a read offered at the lite_rst_n edge completed, expected it dropped");
+    end
+  endtask
 
-    // exact counter baseline, and the command toggles left odd
-    pause_traffic(saved);
-    clear_counters(RUN);
-    write(IRQ_STATUS, TABLE_LOADED);
-    resume_traffic(saved);
-    step(60);
-
-    // a read offered at the lite edge that first samples lite_rst_n low
-    to_lite_edge();
-    fork
-      begin
-        u_lite.read(PAIR_COUNT, data, done);
-        if (done) begin
-          fail("a read offered at the lite_rst_n edge completed, expected it dropped");
-        end
-      end
-      begin
-        @(negedge clk);
-        @(negedge clk);
-        lite_rst_n = 1'b0;
-        note($sformatf("lite_rst_n asserted after core cycle %0d", cycle));
-      end
-    join
-    stop_cycle = cycle + 16;
+  // holds lite_rst_n low, then checks what it cleared and what it kept, with no beat accepted after stop_cycle
+  task automatic release_lite_reset(input longint stop_cycle);
     step(24);
     to_lite_edge();
     @(negedge clk);
@@ -836,6 +809,83 @@ module je_tb;
     step(40);
     check_counters("lite_rst_n, no spurious clear");
     u_sink.stall = 0;
+  endtask
+
+  // lite_rst_n alone, once in each phase of lite_clk
+  task automatic test_reset_lite();
+    int limit;
+    int saved;
+    longint start;
+    longint fall_cycle;
+    bit idle;
+    load_case("reset");
+    reset_both();
+    enable(32'h7);
+    u_sink.ready_percent = 100;
+    limit = int'(info[0]);
+    stream_to(limit);
+    wait_group(0, 3, 100000, "lite reset");
+
+    // exact counter baseline, and the command toggles left odd
+    pause_traffic(saved);
+    clear_counters(RUN);
+    write(IRQ_STATUS, TABLE_LOADED);
+    resume_traffic(saved);
+    step(60);
+
+    // in traffic, just before a lite edge, so clk edge 1 meets lite_clk edge 1
+    to_lite_edge();
+    fork
+      read_at_lite_reset();
+      begin
+        @(negedge clk);
+        @(negedge clk);
+        lite_rst_n = 1'b0;
+        note($sformatf("lite_rst_n asserted after core cycle %0d", cycle));
+      end
+    join
+    release_lite_reset(cycle + 16);
+    enable(32'h7);
+
+    // Just after a lite edge, so clk edge 1 meets no lite_clk edge. The stream is held idle
+    // first, because an accepted beat lowers s_axis_tready by itself and would hide a late
+    // fall, and its next beat is offered only once the bound has passed.
+    wait_group(1, 8, 100000, "lite reset");
+    if (u_source.next >= limit) begin
+      fail("the input stream ran dry before the second lite_rst_n");
+    end
+    saved = u_source.limit;
+    u_source.limit = u_source.next;
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      idle = !s_axis_tvalid;
+      @(negedge clk);
+      if (idle && s_axis_tready === 1'b1 && cycle % 2 == 0) begin
+        break;
+      end
+      if (cycle - start > 20000) begin
+        fail("s_axis_tready did not rise with the stream held before the second lite_rst_n");
+        break;
+      end
+    end
+    lite_rst_n = 1'b0;
+    fall_cycle = cycle;
+    note($sformatf("lite_rst_n asserted after core cycle %0d with s_axis_tready at 1", cycle));
+    fork
+      read_at_lite_reset();
+      begin
+        while (cycle < fall_cycle + u_reset_monitor.LITE_TO_CORE_EDGES - 1) begin
+          @(posedge clk);
+        end
+        u_source.limit = saved;
+      end
+    join
+    release_lite_reset(fall_cycle + u_reset_monitor.LITE_TO_CORE_EDGES - 1);
+    if (u_reset_monitor.lite_falls[0] == 0 || u_reset_monitor.lite_falls[1] == 0) begin
+      fail($sformatf("lite_rst_n fell alone %0d times with clk edge 1 on a lite edge and %0d times off one, expected both",
+                     u_reset_monitor.lite_falls[0], u_reset_monitor.lite_falls[1]));
+    end
 
     enable(32'h7);
     wait_accepted(limit, 100000, "lite reset");
