@@ -107,22 +107,8 @@ targets: $(LEVELS:%=build/%/final.odb)
 	tclsh scripts/report_clocks.tcl final build > $(TARGETS_DIR)/clocks.log 2>&1; \
 	tclsh scripts/check_targets.tcl $(TARGETS_DIR)
 
-# Hand-off views of each level, copied under the level's name into HANDOFF_DIR/LEVEL and
-# listed with their checksums.
-HANDOFF_DIR := build/handoff
-HANDOFF_VIEWS_je_slice := build/je_slice/final.gds $(SLICE_VIEWS) build/je_slice/final.v build/je_slice/final.spef $(SLICE_SDCS)
-HANDOFF_VIEWS_je_top := build/je_top/final.gds $(TOP_VIEWS) build/je_top/final.v build/je_top/final.spef $(TOP_SDCS)
-
-handoff: $(foreach level,$(LEVELS),$(HANDOFF_VIEWS_$(level)))
-	@$(foreach level,$(LEVELS),\
-	rm -rf $(HANDOFF_DIR)/$(level) && mkdir -p $(HANDOFF_DIR)/$(level) && \
-	for view in $(HANDOFF_VIEWS_$(level)); do \
-	    [ -s $$view ] || { echo "handoff: $$view is empty"; exit 1; }; \
-	    name=$$(basename $$view); \
-	    cp $$view $(HANDOFF_DIR)/$(level)/$${name/final/$(level)} || exit 1; \
-	done && \
-	(cd $(HANDOFF_DIR)/$(level) && sha256sum * > SHA256SUMS) && \
-	sed 's|  |  $(HANDOFF_DIR)/$(level)/|' $(HANDOFF_DIR)/$(level)/SHA256SUMS &&) true
+# hand-off views of a revision
+include flow/handoff.mk
 
 # unit tests of the model and the arithmetic units
 test:
