@@ -79,7 +79,7 @@ $(LEVELS:%=%-signoff): %-signoff:
 # fits the machine at a time.
 SIGNOFF_SCRIPTS := targets flat-timing scan-check xcheck clock-report
 
-signoff: final gds
+signoff: final gds handoff
 	@mkdir -p build/signoff
 	@failed=""; \
 	for level in $(LEVELS); do \

@@ -56,3 +56,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+# the committed hand-off views of the base, against the ones that make handoff builds
+[[rebuilt]]
+committed = "handoff/base/je_slice/*.lef"
+built = "build/handoff/base/je_slice/*.lef"
+[[rebuilt]]
+committed = "handoff/base/je_slice/*.lib"
+built = "build/handoff/base/je_slice/*.lib"
+[[rebuilt]]
+committed = "handoff/base/je_slice/*.sdc"
+built = "build/handoff/base/je_slice/*.sdc"
+[[rebuilt]]
+committed = "handoff/base/je_slice/*.pins"
+built = "build/handoff/base/je_slice/*.pins"
+[[rebuilt]]
+committed = "handoff/base/je_slice/SHA256SUMS"
+built = "build/handoff/base/je_slice/SHA256SUMS"
