@@ -46,8 +46,8 @@ a time.
      - 37 min
      - 22.9 GB
    * - je_top, again
-     - AGAIN_VERDICT
-     - AGAIN_TIME
+     - ``SIGNOFF PASS je_top: 30 passed`` (record compared)
+     - 39 min
      -
 
 Figures of the runs:

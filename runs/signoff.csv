@@ -24,7 +24,7 @@ je_top,hold_slack_ns,0.008038
 je_top,lane_cycles_per_quartet,100
 je_top,max_delays_ns,0.952
 je_top,period_ns,0.952
-je_top,power_mw,454.498
+je_top,power_mw,454.497
 je_top,setup_slack_ns,0.082331
 je_top,synth_cells,41186
 je_top,timed_endpoints,67544
