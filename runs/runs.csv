@@ -24,5 +24,5 @@ run,level,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 014,je_top,1,sign-off,82.3,0.0,8.0,,0,149968,55331,014-top-at-budgets.rst
 015,je_top,1,routed (lite_clk chain trimmed by Vt swaps),66.5,0.0,8.5,,0,149968,55331,015-lite-clk-trim.rst
 015,je_top,1,flat timing func SS and FF,12.9,0.0,8.5,,,,,015-lite-clk-trim.rst
-016,je_slice,1,sign-off (recorded and again),24.9,0.0,6.9,,0,22911,67077,016-both-levels-one-commit.rst
-016,je_top,1,sign-off (recorded and again),82.3,0.0,8.0,,0,177010,55331,016-both-levels-one-commit.rst
+016,je_slice,1,sign-off (recorded and again),24.9,0.0,6.9,,0,,67077,016-both-levels-one-commit.rst
+016,je_top,1,sign-off (recorded and again),82.3,0.0,8.0,,0,149968,55331,016-both-levels-one-commit.rst
