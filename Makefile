@@ -32,6 +32,7 @@ synth: $(LEVELS:%=%-synth)
 
 # layout, from the layout rules
 -include flow/layout.mk
+-include flow/revision.mk
 
 place: $(LEVELS:%=%-place)
 
