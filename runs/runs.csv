@@ -26,3 +26,5 @@ run,level,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 015,je_top,1,flat timing func SS and FF,12.9,0.0,8.5,,,,,015-lite-clk-trim.rst
 016,je_slice,1,sign-off (recorded and again),24.9,0.0,6.9,,0,,67077,016-both-levels-one-commit.rst
 016,je_top,1,sign-off (recorded and again),82.3,0.0,8.0,,0,149968,55331,016-both-levels-one-commit.rst
+017,je_slice,1,ECO screen (157 cells added; flow timing),12.7,0.0,5.6,,0,,,017-eco-layouts.rst
+017,je_slice,1,ECO screen-flag (20 cells added; flow timing),12.6,0.0,5.6,,0,,,017-eco-layouts.rst
