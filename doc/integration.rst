@@ -42,9 +42,9 @@ up to date after a layout changes.
    * - ``LEVEL.v``
      - no
      - routed netlist
-   * - ``LEVEL.spef``
+   * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - no
-     - parasitics of the routed layout
+     - parasitics of the routed layout at SS, TT and FF
    * - ``LEVEL.sdc``, ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - yes
      - constraints of the level, and the two mode files that read them
@@ -62,8 +62,8 @@ The committed manifest therefore names by checksum the database, GDS,
 netlist and SPEF that the committed views belong to. The first line of
 each LEF and Liberty view names the make rule that wrote it.
 
-ASAP7 has one set of extraction rules, so one SPEF serves SS, TT and FF,
-as it does in the sign-off's own timing. The SPEF comes from the flow's
+ASAP7 has one set of extraction rules, so the three SPEF files hold the
+same extraction, as the sign-off's own three do. The SPEF comes from the flow's
 extraction, which gave 79.0 pF on the slice where the sign-off's gave
 71.7 pF on the same DEF (run record "lite_clk trimmed on the routed
 top"). Timing with it, and with the Liberty views written from it, is

@@ -1,10 +1,3 @@
-# The changed cones go into the routed database. A net of the new netlist is carried by a net of
-# the layout of the same structure, found in the layout's own netlist, and otherwise by a new cell
-# of the new netlist's own, named after the step. The layout's gates carry the names of the first
-# synthesis and of earlier steps, so a later synthesis's gate names are never looked up in it.
-# Nets of equal values alone are not taken, because a net that differs only under a rare enable
-# can look equal on every pattern.
-
 proc eco_name {kind} {
   incr ::eco_count
   return eco_${::eco_step}_${kind}$::eco_count
@@ -104,6 +97,9 @@ proc new_register {inst} {
   return $flop
 }
 
+# A net is reused only where the layout's own netlist has one of the same structure, never on
+# equal pattern values alone, because a net that differs only under a rare enable looks equal on
+# every pattern. Gate names of a later synthesis are never looked up in the layout.
 proc carried_net {net} {
   if {[info exists ::carried($net)]} {
     return $::carried($net)

@@ -1,8 +1,3 @@
-# Synthesized netlists are compared cone by cone. Every net gets a number that stands for its
-# structure down to registers, ports and macro pins, shared by every netlist read, so two nets
-# with the same number compute the same function of the same boundary signals. Register, port and
-# macro names match between the netlists; gate and net names do not.
-
 interp recursionlimit {} 20000
 
 # cell family without drive strength and threshold voltage, AO32x1_ASAP7_75t_L to AO32
@@ -137,8 +132,9 @@ proc structure_number {key} {
   return $::structures($key)
 }
 
-# number of a net: a boundary signal by name, a buffer as its input, a gate by its family,
-# its output pin and the numbers on its inputs
+# A net is numbered by its structure: a boundary signal by name, a buffer as its input, a gate
+# by its family, output pin and input numbers. Registers, ports and macros keep their names
+# between netlists and gates do not, so equal numbers in two netlists mean the same function.
 proc net_number {tag net} {
   if {[info exists ::net_numbers($tag,$net)]} {
     return $::net_numbers($tag,$net)

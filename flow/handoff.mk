@@ -27,7 +27,6 @@ HANDOFF_SOURCE_je_top := build/rev/$(REVISION)/je_top
 endif
 HANDOFF_STAGES_je_slice := $(HANDOFF_SOURCE_je_slice)/final.odb $(HANDOFF_SOURCE_je_slice)/final.gds
 HANDOFF_STAGES_je_top := $(HANDOFF_SOURCE_je_top)/final.odb $(HANDOFF_SOURCE_je_top)/final.gds
-# ASAP7 has one set of extraction rules, so one SPEF serves SS, TT and FF.
 HANDOFF_LAYOUT := final.odb final.def final.gds final.v final.spef
 
 # files that go into the checkout, by level
@@ -62,6 +61,7 @@ $(HANDOFF_OUT)/je_slice/SHA256SUMS: $(HANDOFF_OUT)/je_slice.sha
 	    [ -s $(HANDOFF_SOURCE_je_slice)/$$file ] || { echo "handoff: $(HANDOFF_SOURCE_je_slice)/$$file is missing or empty"; exit 1; }; \
 	    cp $(HANDOFF_SOURCE_je_slice)/$$file $(@D)/je_slice.$${file#final.} || exit 1; \
 	done
+	$(call handoff_spef,je_slice)
 	@for corner in $(HANDOFF_CORNERS); do \
 	    log=$(HANDOFF_LOGS)/je_slice_abstract_$$corner.log; \
 	    LAYOUT_DIR=$(@D) ABSTRACT_SOURCE=je_slice SDC=constraints/je_slice_func.sdc CORNER=$$corner \
@@ -77,12 +77,16 @@ $(HANDOFF_OUT)/je_top/SHA256SUMS: $(HANDOFF_OUT)/je_top.sha $(HANDOFF_OUT)/je_sl
 	    [ -s $(HANDOFF_SOURCE_je_top)/$$file ] || { echo "handoff: $(HANDOFF_SOURCE_je_top)/$$file is missing or empty"; exit 1; }; \
 	    cp $(HANDOFF_SOURCE_je_top)/$$file $(@D)/je_top.$${file#final.} || exit 1; \
 	done
+	$(call handoff_spef,je_top)
 	@for corner in $(HANDOFF_CORNERS); do \
 	    log=$(HANDOFF_LOGS)/je_top_abstract_$$corner.log; \
 	    LAYOUT_DIR=$(HANDOFF_SOURCE_je_top) VIEW_DIR=$(@D) SLICE_VIEW_DIR=$(HANDOFF_OUT)/je_slice SDC=constraints/je_top_func.sdc \
 	        CORNER=$$corner $(PNR_RUN) flow/top_abstract.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
 	$(call handoff_finish,je_top)
+
+# ASAP7 has one set of extraction rules, so the SPEF of each corner is the same extraction.
+handoff_spef = @for corner in ss tt ff; do cp $(@D)/$(1).spef $(@D)/$(1)_$$corner.spef || exit 1; done && rm $(@D)/$(1).spef
 
 # $(call handoff_finish,LEVEL): stamps, constraints, pin order, ECO steps, manifest, checkout copy
 define handoff_finish
