@@ -80,5 +80,8 @@ for layer_index in layout.layer_indexes():
         drawn = layout.layer(db.LayerInfo(info.layer, 0))
         top.shapes(drawn).insert(top.shapes(layer_index))
 
-layout.write(arguments.output)
+# no time stamps, so a rebuild of the same layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(arguments.output, options)
 print(f"wrote {arguments.output}: top cell {top.name}, {layout.cells()} cells")
