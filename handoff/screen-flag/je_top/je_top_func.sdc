@@ -1,0 +1,3 @@
+# copied from constraints/je_top_func.sdc by make handoff REVISION=screen-flag, do not edit
+set sdc_mode func
+source [file join [file dirname [info script]] je_top.sdc]
