@@ -1,6 +1,10 @@
 SHELL := /bin/bash
 LEVELS := je_slice je_top
 
+# the revision that the targets, flat timing and hand-off read
+REVISION ?= base
+REVISION_BUILD := $(if $(filter base,$(REVISION)),build,build/rev/$(REVISION))
+
 include tools/tools.mk
 
 RTL_PACKAGES := rtl/je_pkg.sv $(filter-out rtl/je_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
@@ -96,16 +100,23 @@ signoff: final gds handoff
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "signed off: both levels and every check of the project"
 
-# targets that the sign-off command does not measure, on both levels
-TARGETS_DIR := build/targets
+# Targets that the sign-off command does not measure, on both levels. A later revision's slice
+# has its ECO database in place of the placed one, and its top is the base's.
+TARGETS_DIR := $(REVISION_BUILD)/targets
+ifeq ($(REVISION),base)
+TARGETS_FLOORPLAN_je_slice := build/je_slice
+TARGETS_NEEDS :=
+else
+TARGETS_FLOORPLAN_je_slice := $(REVISION_BUILD)/je_slice/floorplan
+TARGETS_NEEDS := revision-floorplan-links revision-clocks
+endif
+TARGETS_FLOORPLAN_je_top := build/je_top
 
-targets: $(LEVELS:%=build/%/final.odb)
+targets: $(LEVELS:%=$(REVISION_BUILD)/%/final.odb) $(TARGETS_NEEDS)
 	@mkdir -p $(TARGETS_DIR)
-	@for level in $(LEVELS); do \
-	    LEVEL=$$level LAYOUT_DIR=build/$$level $(PNR_RUN) scripts/check_floorplan.tcl > $(TARGETS_DIR)/$${level}_floorplan.log 2>&1; \
-	done; \
-	python3 scripts/vt_share.py $(foreach level,$(LEVELS),$(level)=build/$(level)/final.v) > $(TARGETS_DIR)/vt_share.log 2>&1; \
-	tclsh scripts/report_clocks.tcl final build > $(TARGETS_DIR)/clocks.log 2>&1; \
+	@$(foreach level,$(LEVELS),LEVEL=$(level) LAYOUT_DIR=$(TARGETS_FLOORPLAN_$(level)) $(PNR_RUN) scripts/check_floorplan.tcl > $(TARGETS_DIR)/$(level)_floorplan.log 2>&1; ) \
+	python3 scripts/vt_share.py $(foreach level,$(LEVELS),$(level)=$(REVISION_BUILD)/$(level)/final.v) > $(TARGETS_DIR)/vt_share.log 2>&1; \
+	tclsh scripts/report_clocks.tcl final $(REVISION_BUILD) > $(TARGETS_DIR)/clocks.log 2>&1; \
 	tclsh scripts/check_targets.tcl $(TARGETS_DIR)
 
 # hand-off views of a revision

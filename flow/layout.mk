@@ -194,16 +194,16 @@ gds: build/je_slice/final.gds build/je_top/final.gds
 
 # Flat timing of the top, with the routed slice netlist and its parasitics in each copy, in one
 # session for each mode and corner. It reads the final databases and feeds no stage.
-FLAT_DIR := build/flat
+FLAT_DIR := $(REVISION_BUILD)/flat
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 
 .PHONY: flat-timing clock-report
-flat-timing: build/je_slice/final.odb build/je_top/final.odb
+flat-timing: $(REVISION_BUILD)/je_slice/final.odb build/je_top/final.odb
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for session in $(FLAT_SESSIONS); do \
 	    mode=$${session%_*}; corner=$${session#*_}; log=$(FLAT_DIR)/$$session.log; \
-	    SLICE_DIR=build/je_slice TOP_DIR=build/je_top FLAT_DIR=$(FLAT_DIR) SDC=constraints/je_top_$$mode.sdc \
+	    SLICE_DIR=$(REVISION_BUILD)/je_slice TOP_DIR=build/je_top FLAT_DIR=$(FLAT_DIR) SDC=constraints/je_top_$$mode.sdc \
 	        MODE=$$mode CORNER=$$corner $(PNR_RUN) flow/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -h "^flat timing" $$log || { echo "flat timing $$mode $$corner: no result, log $$log"; tail -3 $$log; status=1; }; \
 	done; \

@@ -30,9 +30,9 @@ STEP_$(1) := $(lastword $(REVISION_STEPS_$(1)))
 VIEWS_$(1) := build/rev/$(1)/je_slice/je_slice.lef $(foreach corner,ss tt ff,build/rev/$(1)/je_slice/je_slice_$(corner).lib)
 FINAL_$(1) := $(foreach view,odb def v spef,build/rev/$(1)/je_slice/final.$(view)) build/rev/$(1)/je_slice/reports/eco.rpt
 
-# Sources: the checkout's RTL, bench, model, cases and designs with each step's patches, and
-# the designs' paths led into the copy. The RTL patch may touch rtl/ alone, and the test
-# patch never.
+# Sources: the checkout's RTL, bench, model, cases and designs with each step's patches, the
+# designs' paths led into the copy, and the cases written again by the patched generator. The
+# RTL patch may touch rtl/ alone, and the test patch never.
 $$(eval $$(call content,$$(REV_$(1))/src.sha,$(REVISION_SOURCE_FILES) $(call REVISION_PATCHES,$(1)) flow/revision.mk))
 
 $$(REV_$(1))/src.done: $$(REV_$(1))/src.sha
@@ -54,6 +54,7 @@ $$(REV_$(1))/src.done: $$(REV_$(1))/src.sha
 	@for design in $$(REV_$(1))/src/designs/*.json; do \
 	    sed -E -i 's#"(rtl|tb|model|tests|designs)/#"$$(REV_$(1))/src/\1/#g' $$$$design; \
 	done
+	@cd $$(REV_$(1))/src && python3 tests/cases/make_cases.py > ../cases.log 2>&1 || { cat ../cases.log; echo "$(1): cases not written"; exit 1; }
 	@touch $$@
 
 # synthesis of the revision's slice with the base's script, and its proof against the RTL
@@ -121,7 +122,7 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call revision_rules,$(revision))))
 include tools/revision.mk
 
 .PHONY: revision revision-src revision-synth revision-eco revision-views revision-gds revision-equiv \
-    revision-scan-check revision-floorplan-check
+    revision-scan-check revision-floorplan-links revision-floorplan-check revision-clocks
 
 ifneq ($(REVISION),base)
 REVISION_DIR := build/rev/$(REVISION)
@@ -148,12 +149,23 @@ revision-scan-check: $(REVISION_SLICE)/final.v
 
 # The floorplan and scan targets on the final slice. The check reads a placed database and the
 # scan netlist before placement, so it gets the final database and the base's scan stage.
-revision-floorplan-check: $(REVISION_SLICE)/final.odb
+revision-floorplan-links: $(REVISION_SLICE)/final.odb
 	@mkdir -p $(REVISION_SLICE)/floorplan
 	@ln -sfn ../final.odb $(REVISION_SLICE)/floorplan/4_place.odb
 	@ln -sfn $(CURDIR)/build/je_slice/2_scan.def $(REVISION_SLICE)/floorplan/2_scan.def
+
+revision-floorplan-check: revision-floorplan-links
 	@LEVEL=je_slice LAYOUT_DIR=$(REVISION_SLICE)/floorplan $(PNR_RUN) scripts/check_floorplan.tcl > $(REVISION_SLICE)/floorplan_check.log 2>&1; \
 	status=$$?; \
 	grep -h "^pass\|^FAIL\|^info\|^floorplan check\|Error" $(REVISION_SLICE)/floorplan_check.log; \
 	exit $$status
+
+# clock insertion and skew of the step's slice, one corner a session, beside the reports of the
+# base top that it keeps
+revision-clocks: $(REVISION_SLICE)/final.odb
+	@for corner in SS FF; do \
+	    log=$(REVISION_SLICE)/clocks_$$corner.log; \
+	    LAYOUT_DIR=$(REVISION_SLICE) CORNER=$$corner $(PNR_RUN) flow/revision_clocks.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	@ln -sfn $(CURDIR)/build/je_top/reports $(REVISION_DIR)/je_top/reports
 endif
