@@ -92,20 +92,26 @@ print-tools:
 # under the simulator's default precision, where the clock then loops at time 0.
 # The timescale that the bench is written for is given on the command line.
 SIM_TIMESCALE := 1ns/1ps
-XCHECK_DIR := build/xcheck
-XCHECK_RUNS := registers reset_core reset_lite
+# A later revision runs in its patched copy, where the bench finds that revision's cases, with
+# its new cases in the first run as the bench lists them.
+XCHECK_DIR := $(REVISION_BUILD)/xcheck
+XCHECK_ROOT := $(if $(filter base,$(REVISION)),.,build/rev/$(REVISION)/src)
+XCHECK_CASES_screen := screen_overlap,screen_thresholds,screen_halves,screen_drain
+XCHECK_CASES_screen-flag := $(XCHECK_CASES_screen),flag_values,flag_reset
+XCHECK_RUNS := registers$(if $(XCHECK_CASES_$(REVISION)),$(comma)$(XCHECK_CASES_$(REVISION))) reset_core reset_lite
 XCHECK_PERIOD_NS := 0.952
-XCHECK_SOURCES = $(RTL_SOURCES) $(sort $(wildcard models/*.sv)) $(sort $(wildcard tb/*.sv)) tests/xcheck/je_xcheck_monitor.sv
+XCHECK_SOURCES = $(addprefix $(XCHECK_ROOT)/,$(RTL_SOURCES)) $(sort $(wildcard models/*.sv)) \
+    $(addprefix $(XCHECK_ROOT)/tb/,$(sort $(notdir $(wildcard tb/*.sv)))) tests/xcheck/je_xcheck_monitor.sv
 
 .PHONY: xcheck
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(XCHECK_SOURCES) > $(XCHECK_DIR)/files.f
+	@printf '$(CURDIR)/%s\n' $(XCHECK_SOURCES) > $(XCHECK_DIR)/files.f
 	@failed=0; \
 	for run in $(XCHECK_RUNS); do \
 	    log=$(XCHECK_DIR)/$$run.log; \
-	    $(SIM_RUN) -f $(XCHECK_DIR)/files.f --top je_tb --timescale $(SIM_TIMESCALE) --seed 1 \
-	        +test=$$run +period_ns=$(XCHECK_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	    (cd $(XCHECK_ROOT) && $(SIM_RUN) -f $(CURDIR)/$(XCHECK_DIR)/files.f --top je_tb --timescale $(SIM_TIMESCALE) --seed 1 \
+	        +test=$$run +period_ns=$(XCHECK_PERIOD_NS)) > $$log 2>&1; code=$$?; \
 	    if [ $$code -eq 0 ] && grep -q "^XCHECK PASS" $$log && grep -q "^BENCH PASS" $$log; then \
 	        echo "xcheck $$run: $$(grep -h '^XCHECK PASS' $$log)"; \
 	    else \
