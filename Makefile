@@ -78,27 +78,42 @@ $(LEVELS:%=%-signoff-routed): %-signoff-routed: %-final
 $(LEVELS:%=%-signoff): %-signoff:
 	signoff run signoff/$*.toml --out build/signoff/$*
 
-# A whole run of each level on a fresh build, then the project's own checks. Every step runs
-# and the target fails at the end if any failed. Only SIGNOFF PASS counts, so a run that is open
-# on signoff/pending fails here too. The top needs the slice's whole run, and only one whole run
-# fits the machine at a time.
-SIGNOFF_SCRIPTS := targets flat-timing scan-check xcheck clock-report
+# Whole runs of every revision, each slice before its top and one at a time, since one whole run
+# takes most of the machine's memory, then the project's own checks on that revision. The base
+# and the last revision take the release bars. Every step runs and the target fails at the end
+# if any failed. Only SIGNOFF PASS counts, so a run that is open on signoff/pending fails here too.
+SIGNOFF_REVISIONS := base screen screen-flag
+SIGNOFF_RELEASE := base screen-flag
+SIGNOFF_SCRIPTS_base := targets flat-timing xcheck scan-check clock-report
+SIGNOFF_SCRIPTS_REVISION := targets flat-timing xcheck revision-scan-check revision-floorplan-check
 
-signoff: final gds handoff
+signoff: final gds
 	@mkdir -p build/signoff
 	@failed=""; \
-	for level in $(LEVELS); do \
-	    echo "== signoff $$level"; \
-	    signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff/$$level.log 2>&1; \
-	    tail -1 build/signoff/$$level.log; \
-	    tail -1 build/signoff/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level-signoff"; \
-	done; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-	    echo "== $$script"; \
-	    $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	    if [ $$revision != base ]; then \
+	        $(MAKE) --no-print-directory REVISION=$$revision || { failed="$$failed $$revision-build"; continue; }; \
+	    fi; \
+	    $(MAKE) --no-print-directory handoff REVISION=$$revision || failed="$$failed $$revision-handoff"; \
+	    release=""; \
+	    case " $(SIGNOFF_RELEASE) " in *" $$revision "*) release=--release;; esac; \
+	    for level in $(LEVELS); do \
+	        name=$$level; \
+	        [ $$revision = base ] || name=$$level-$$revision; \
+	        echo "== signoff $$name $$release"; \
+	        signoff run signoff/$$name.toml $$release -j 8 --out build/signoff/$$name > build/signoff/$$name.log 2>&1; \
+	        tail -1 build/signoff/$$name.log; \
+	        tail -1 build/signoff/$$name.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$name-signoff"; \
+	    done; \
+	    scripts="$(SIGNOFF_SCRIPTS_REVISION)"; \
+	    [ $$revision != base ] || scripts="$(SIGNOFF_SCRIPTS_base)"; \
+	    for script in $$scripts; do \
+	        echo "== $$script $$revision"; \
+	        $(MAKE) --no-print-directory $$script REVISION=$$revision || failed="$$failed $$revision-$$script"; \
+	    done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "signed off: both levels and every check of the project"
+	echo "signed off: every revision at both levels and every check of the project"
 
 # Targets that the sign-off command does not measure, on both levels. A later revision's slice
 # has its ECO database in place of the placed one, and its top is the base's.

@@ -31,8 +31,8 @@ VIEWS_$(1) := build/rev/$(1)/je_slice/je_slice.lef $(foreach corner,ss tt ff,bui
 FINAL_$(1) := $(foreach view,odb def v spef,build/rev/$(1)/je_slice/final.$(view)) build/rev/$(1)/je_slice/reports/eco.rpt
 
 # Sources: the checkout's RTL, bench, model, cases and designs with each step's patches, the
-# designs' paths led into the copy, and the cases written again by the patched generator. The
-# RTL patch may touch rtl/ alone, and the test patch never.
+# designs' paths and the bench's cases led into the copy, and the cases written again by the
+# patched generator. The RTL patch may touch rtl/ alone, and the test patch never.
 $$(eval $$(call content,$$(REV_$(1))/src.sha,$(REVISION_SOURCE_FILES) $(call REVISION_PATCHES,$(1)) flow/revision.mk))
 
 $$(REV_$(1))/src.done: $$(REV_$(1))/src.sha
@@ -53,6 +53,7 @@ $$(REV_$(1))/src.done: $$(REV_$(1))/src.sha
 	done
 	@for design in $$(REV_$(1))/src/designs/*.json; do \
 	    sed -E -i 's#"(rtl|tb|model|tests|designs)/#"$$(REV_$(1))/src/\1/#g' $$$$design; \
+	    sed -E -i 's#^( *"\+test=[^"]*)"#\1 +cases=$$(REV_$(1))/src/tests/cases"#' $$$$design; \
 	done
 	@cd $$(REV_$(1))/src && python3 tests/cases/make_cases.py > ../cases.log 2>&1 || { cat ../cases.log; echo "$(1): cases not written"; exit 1; }
 	@touch $$@

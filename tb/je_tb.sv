@@ -271,7 +271,10 @@ module je_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = name;
     end
-    folder = {"tests/cases/", case_name, "/"};
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "tests/cases";
+    end
+    folder = {folder, "/", case_name, "/"};
     for (int i = 0; i < INFO_WORDS; i++) begin
       info[i] = '0;
     end
