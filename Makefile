@@ -10,7 +10,7 @@ include tools/tools.mk
 RTL_PACKAGES := rtl/je_pkg.sv $(filter-out rtl/je_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL_SOURCES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all synth place final equiv ci signoff targets handoff test FORCE $(LEVELS:%=%-synth) $(LEVELS:%=%-equiv) $(LEVELS:%=%-equiv-synth) $(LEVELS:%=%-equiv-place)
+.PHONY: all synth place final equiv ci signoff targets handoff revision-top-check test FORCE $(LEVELS:%=%-synth) $(LEVELS:%=%-equiv) $(LEVELS:%=%-equiv-synth) $(LEVELS:%=%-equiv-place)
 .DELETE_ON_ERROR:
 
 all: final
@@ -85,7 +85,7 @@ $(LEVELS:%=%-signoff): %-signoff:
 SIGNOFF_REVISIONS := base screen screen-flag
 SIGNOFF_RELEASE := base screen-flag
 SIGNOFF_SCRIPTS_base := targets flat-timing xcheck scan-check clock-report
-SIGNOFF_SCRIPTS_REVISION := targets flat-timing xcheck revision-scan-check revision-floorplan-check
+SIGNOFF_SCRIPTS_REVISION := targets flat-timing xcheck revision-scan-check revision-floorplan-check revision-top-check
 
 signoff: final gds
 	@mkdir -p build/signoff
@@ -136,6 +136,21 @@ targets: $(LEVELS:%=$(REVISION_BUILD)/%/final.odb) $(TARGETS_NEEDS)
 
 # hand-off views of a revision
 include flow/handoff.mk
+
+# The top of a later revision is the base's database, and its DEF, netlist and SPEF equal the
+# base's byte for byte. This stands in for the sign-off's frozen check at the top, which stops
+# on a start that equals the layout.
+REVISION_TOP_START ?= build/je_top
+
+revision-top-check: $(REVISION_BUILD)/je_top/final.odb
+	@[ $(REVISION) != base ] || { echo "revision-top-check: give a later revision"; exit 1; }
+	@for view in def v spef; do \
+	    if cmp -s $(REVISION_TOP_START)/final.$$view $(REVISION_BUILD)/je_top/final.$$view; then \
+	        echo "je_top $(REVISION): final.$$view equals $(REVISION_TOP_START)/final.$$view"; \
+	    else \
+	        echo "je_top $(REVISION): final.$$view differs from $(REVISION_TOP_START)/final.$$view"; exit 1; \
+	    fi; \
+	done
 
 # unit tests of the model and the arithmetic units
 test:

@@ -185,6 +185,10 @@ final latency report, with the 5% late derate, is given beside them.
      - 146.0 to 186.1
      - 332.5 / 197.8
 
+The views of the ``screen`` and ``screen-flag`` revisions give the same
+figures within 0.3 ps, since each change adds a few flops to existing
+clock leaves of the slice and leaves the top's trees as they are.
+
 The ``lite_clk`` tree carries a delay chain so that its latest sink
 stands near the latest ``clk`` sink, 19.0 ps after it at SS and 18.4 ps
 before it at FF (``make targets`` on the trimmed top).
@@ -484,9 +488,10 @@ between 72.9 and 100 cycles.
 Not checked
 -----------
 
-* The ``screen`` and ``screen-flag`` revisions have no views yet. Their
-  databases did not exist when the views of the base were written, and
-  nothing above has been measured on them.
+* The batch sizes, power and IR drop above were measured on the base.
+  The later revisions' sign-off runs give the same drop within 0.01
+  points and 0.4 mW more power at the top. Screening only removes work,
+  but the batch sizes were not measured on the later revisions.
 * The sign-off does not compare the Liberty views with flat timing of
   the layout, and times the top through the slice's views.
 * The memories have typical views and models only, and their timing and
