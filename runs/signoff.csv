@@ -13,6 +13,21 @@ je_slice,setup_slack_ns,0.024887
 je_slice,synth_cells,57520
 je_slice,timed_endpoints,72624
 je_slice,wire_length_um,448687
+je_slice-screen,bench_lanes,1
+je_slice-screen,bench_quartet_cycles,100
+je_slice-screen,cell_area_um2,11842.5
+je_slice-screen,core_area_um2,22910.9
+je_slice-screen,die_area_um2,23245.9
+je_slice-screen,eco_cells_share,0.00234059
+je_slice-screen,excepted_endpoints,0
+je_slice-screen,exceptions,4
+je_slice-screen,hold_slack_ns,0.004983
+je_slice-screen,period_ns,0.952
+je_slice-screen,power_mw,72.5762
+je_slice-screen,setup_slack_ns,0.024748
+je_slice-screen,synth_cells,57557
+je_slice-screen,timed_endpoints,72764
+je_slice-screen,wire_length_um,452184
 je_top,bench_lanes,1
 je_top,bench_quartet_cycles,100
 je_top,cell_area_um2,10147.7
@@ -29,3 +44,19 @@ je_top,setup_slack_ns,0.082331
 je_top,synth_cells,41186
 je_top,timed_endpoints,67544
 je_top,wire_length_um,748829
+je_top-screen,bench_lanes,1
+je_top-screen,bench_quartet_cycles,100
+je_top-screen,cell_area_um2,10147.7
+je_top-screen,core_area_um2,177009
+je_top-screen,die_area_um2,180671
+je_top-screen,excepted_endpoints,8
+je_top-screen,exceptions,8
+je_top-screen,hold_slack_ns,0.008038
+je_top-screen,lane_cycles_per_quartet,100
+je_top-screen,max_delays_ns,0.952
+je_top-screen,period_ns,0.952
+je_top-screen,power_mw,454.892
+je_top-screen,setup_slack_ns,0.082331
+je_top-screen,synth_cells,41186
+je_top-screen,timed_endpoints,67544
+je_top-screen,wire_length_um,748829
