@@ -136,6 +136,25 @@ for {set round 1} {$round <= 3} {incr round} {
   place_new_cells
   route_touched_nets
 }
+
+# Slew on the routed wires. A net that took the step's loads may break the limit, and its driver
+# then gets the next drive of its family.
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  set drivers [slew_violating_drivers $report_dir/eco_slew.rpt]
+  if {[llength $drivers] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach driver $drivers {
+    upsize_driver $driver
+  }
+  place_new_cells
+  route_touched_nets
+}
+if {[llength $drivers] > 0} {
+  error "slew limit still broken after three rounds at the nets of [lrange $drivers 0 9]"
+}
 set wiring_faults [check_wiring]
 check_antennas
 set violations [router_violations $report_dir/eco_drc.rpt]

@@ -275,3 +275,70 @@ proc router_violations {path} {
   }
   return $violations
 }
+
+# drivers of the nets that break the slew limit, from the timer's report
+proc slew_violating_drivers {path} {
+  report_check_types -max_slew -violators > $path
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)/([^/\s]+)\s} $line -> inst_name pin]} {
+      error "$path: slew line that names no pin: $line"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "$path: no instance $inst_name"
+    }
+    set driver [net_driver_iterm [[$inst findITerm $pin] getNet]]
+    if {$driver eq ""} {
+      error "$path: the net at $inst_name/$pin has no cell driver"
+    }
+    dict set drivers [[$driver getInst] getName] 1
+  }
+  return [dict keys $drivers]
+}
+
+# The next drive of the same family and threshold voltage, which has the same pins. The cell may
+# move to fit, and its nets are routed again.
+proc upsize_driver {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Z0-9]+)x([0-9p]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> family drive fast vt]} {
+    error "no drive in the name of $master, the driver of a net over the slew limit"
+  }
+  set current [string map {p .} $drive]
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set candidate_name [$candidate getName]
+      if {![regexp "^${family}x(\[0-9p\]+)f?_ASAP7_75t_${vt}\$" $candidate_name -> size]} {
+        continue
+      }
+      set skip 0
+      foreach pattern $::dont_use_cells {
+        if {[string match $pattern $candidate_name]} {
+          set skip 1
+        }
+      }
+      set size [string map {p .} $size]
+      if {!$skip && $size > $current && ($best eq "" || $size < [lindex $best 0])} {
+        set best [list $size $candidate]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no stronger $family than $master for $name"
+  }
+  $inst swapMaster [lindex $best 1]
+  puts "slew: $name from $master to [[lindex $best 1] getName]"
+  lappend ::added_cells $inst
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
