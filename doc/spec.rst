@@ -371,8 +371,10 @@ the base only by the changes of its steps.
 Each change is made once in ``je_slice`` and appears in all six
 instances. The top (``je_top`` and every spine module) is the same in
 every revision, and so are its netlist, placement, clock tree, pins and
-outline. Only the slice's views change. The RTL, testbench, reference
-model and test cases of the base stay as they are. Each change is a step
+outline. Only the slice's views change. The RTL, reference model and
+test cases of the base stay as they are, and so does its testbench, apart
+from ``+cases``, which points a revision's bench at that revision's own
+cases (``tests/cases`` when absent). Each change is a step
 in ``eco/``, ``eco/screen`` and then ``eco/flag``, holding a patch of the
 RTL, a patch of the testbench, model and case generator, and the layout
 scripts that make the change on the database of the step before. A
