@@ -28,3 +28,10 @@ run,level,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 016,je_top,1,sign-off (recorded and again),82.3,0.0,8.0,,0,149968,55331,016-both-levels-one-commit.rst
 017,je_slice,1,ECO screen (157 cells added; flow timing),12.7,0.0,5.6,,0,,,017-eco-layouts.rst
 017,je_slice,1,ECO screen-flag (20 cells added; flow timing),12.6,0.0,5.6,,0,,,017-eco-layouts.rst
+018,je_slice,1,sign-off screen (recorded),24.7,0.0,5.0,,0,,67233,018-revisions-signed-off.rst
+018,je_top,1,sign-off screen (frozen could not run),82.3,0.0,8.0,,0,,55331,018-revisions-signed-off.rst
+018,je_slice,1,sign-off screen-flag before the slew fix (electrical failed),24.7,0.0,5.0,,0,,67253,018-revisions-signed-off.rst
+018,je_slice,1,ECO flag with the slew fix (flow timing),12.5,0.0,5.6,,0,,,018-revisions-signed-off.rst
+018,je_slice,1,sign-off screen-flag (recorded),24.7,0.0,5.0,,0,,67253,018-revisions-signed-off.rst
+018,je_slice,1,sign-off base release,24.9,0.0,6.9,,0,,67077,018-revisions-signed-off.rst
+018,je_top,1,sign-off base release,82.3,0.0,8.0,,0,,55331,018-revisions-signed-off.rst
