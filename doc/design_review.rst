@@ -178,8 +178,8 @@ who had no part in that plan; nothing was run for it either.
      - bench ``flag_values``: an infinite product, infinity times zero, a
        NaN density, a clean pair after each, clean pairs after a clear, and
        a clear while screened products follow the flagged one; bench
-       ``flag_reset``: each reset alone in mid-traffic; ``make xcheck`` on
-       ``screen-flag``
+       ``flag_reset``: each reset alone in mid-traffic; ``make xcheck
+       REVISION=screen-flag``
    * - E4
      - The slice's eight chains are 2,219 and 2,218 flops long, and the
        floorplan check fails a spread above one. The sixteen threshold
@@ -189,5 +189,5 @@ who had no part in that plan; nothing was run for it either.
      - The change script deals new flops to the shortest chains of their
        clock, and the hold buffers on the new links count against the 2%
        of cells that a change may add or move.
-     - ``make scan-check`` and the floorplan check on the database of each
-       change
+     - ``make revision-scan-check`` and ``make revision-floorplan-check``
+       on the database of each change
