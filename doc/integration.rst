@@ -490,7 +490,7 @@ Not checked
 
 * The batch sizes, power and IR drop above were measured on the base.
   The later revisions' sign-off runs give the same drop within 0.01
-  points and 0.4 mW more power at the top. Screening only removes work,
+  points and up to 0.5 mW more power at the top. Screening only removes work,
   but the batch sizes were not measured on the later revisions.
 * The sign-off does not compare the Liberty views with flat timing of
   the layout, and times the top through the slice's views.

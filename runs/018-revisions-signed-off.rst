@@ -118,8 +118,19 @@ That run was on commit ``5c25376``. Both revisions' draws leave the
 base's survivors 3, 13, 17, 28, 93 and 94, and 106, the base's 105
 under another number. The base's 109 is not among their survivors.
 
-The whole run of the screen-flag top had not ended when this record was
-written.
+The screen-flag slice was then run with ``--release`` on the same
+commit, and the top whole with ``--record``, with the tool item of its
+``frozen`` check listed:
+
+.. code-block:: text
+
+    SIGNOFF PASS je_slice-screen-flag: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF OPEN je_top-screen-flag (not signed off): 30 passed; open: frozen; not applicable: antenna, faults, record
+    je_top-screen-flag figures: setup_slack_ns=0.082331 hold_slack_ns=0.008038 power_mw=454.95
+
+The top's power is 0.45 mW above the base's, and its slack and drop are
+the base's. No release run of the screen-flag top was made, since a
+release fails on any open item.
 
 Base release
 ------------
@@ -165,14 +176,16 @@ the base's:
      - pass
      - 228,541 in 16 rules
    * - ``je_top-screen-flag --only decks --seed 3`` (commit ``b615fe1``)
-     - not ended when this record was written
+     - stopped twice, not finished
      -
      -
 
-The first attempt at seed 2 was stopped after its LVS had passed,
-because it ran beside a top's whole run and the machine came within
-5 GB of its memory. Each deck run took about an hour of DRC at four
-cores.
+A deck run was stopped whenever the machine came within 4 GB of its
+memory. The first attempt at seed 2 was stopped so beside a top's whole
+run, after its LVS had passed, and ran again beside a slice's run, with
+an hour of DRC at four cores. Seed 3, on the screen-flag top, was
+stopped the same way beside that top's run and was not run again, for
+want of time, so the default draw and seed 2 were judged.
 
 Own checks
 ----------
@@ -210,4 +223,6 @@ Own checks
      - the same
 
 Not run: ``make signoff`` from a clean checkout, which now runs every
-revision, and ``.ci/run`` on a clean clone of these commits.
+revision, ``.ci/run`` on a clean clone of these commits, a rebuild of
+the base's layouts from synthesis for a comparison of their checksums,
+and the decks at the third seed.

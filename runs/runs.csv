@@ -35,3 +35,5 @@ run,level,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 018,je_slice,1,sign-off screen-flag (recorded),24.7,0.0,5.0,,0,,67253,018-revisions-signed-off.rst
 018,je_slice,1,sign-off base release,24.9,0.0,6.9,,0,,67077,018-revisions-signed-off.rst
 018,je_top,1,sign-off base release,82.3,0.0,8.0,,0,,55331,018-revisions-signed-off.rst
+018,je_slice,1,sign-off screen-flag release,24.7,0.0,5.0,,0,,67253,018-revisions-signed-off.rst
+018,je_top,1,sign-off screen-flag (recorded; frozen open),82.3,0.0,8.0,,0,,55331,018-revisions-signed-off.rst
