@@ -1,5 +1,5 @@
-Revisions screen and screen-flag signed off, and the base released
-=================================================================
+Sign-off runs of the revisions, and the base released
+=====================================================
 
 The ECO layouts of run record "ECO layouts of the screen and
 screen-flag revisions" were built again in the checkout with ``make
