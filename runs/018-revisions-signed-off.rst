@@ -21,8 +21,8 @@ GDS of both levels was streamed again, a layout comparison of the old
 and new files found the same geometry (and found the screen slice
 different from the base slice), and a second stream of the slice gave
 the same SHA-256. Resynthesis of both levels in a clean clone gave
-netlists equal to the signed-off ones, byte for byte. The base layouts
-were not rebuilt from synthesis in this run.
+netlists equal to the signed-off ones, byte for byte, and the clean
+build of CI, below, laid out the base again with the same files.
 
 **The revisions' bench cases.** The first whole run of the screen slice
 failed in ``bench``, ``coverage``, ``mutants`` and ``gatesim`` on one
@@ -222,7 +222,17 @@ Own checks
      - DEF, netlist and SPEF equal the base's
      - the same
 
-Not run: ``make signoff`` from a clean checkout, which now runs every
-revision, ``.ci/run`` on a clean clone of these commits, a rebuild of
-the base's layouts from synthesis for a comparison of their checksums,
+``.ci/run`` on a clean clone of commit ``4a23cdc`` passed 16 of 16 steps in
+1,958 s. Its empty build laid out the base again from synthesis, and its
+files equal the signed-off base's by SHA-256:
+
+.. code-block:: text
+
+    je_slice/synth/je_slice.v  a35836d8547f4859   je_top/synth/je_top.v  88a6e92f9ae2b3be
+    je_slice/final.def         7a713f439891943d   je_top/final.def       905e2de7bd6c1575
+    je_slice/final.v           358fc6a5b7800424   je_top/final.v         cd67739dda12fc3c
+    je_slice/final.gds         fb65850f581e6eff   je_top/final.gds       e33fee7040b23600
+
+The GDS came from ``make gds`` in that clone after the run. Not run:
+``make signoff`` from a clean checkout, which now runs every revision,
 and the decks at the third seed.

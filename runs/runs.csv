@@ -37,3 +37,4 @@ run,level,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 018,je_top,1,sign-off base release,82.3,0.0,8.0,,0,,55331,018-revisions-signed-off.rst
 018,je_slice,1,sign-off screen-flag release,24.7,0.0,5.0,,0,,67253,018-revisions-signed-off.rst
 018,je_top,1,sign-off screen-flag (recorded; frozen open),82.3,0.0,8.0,,0,,55331,018-revisions-signed-off.rst
+018,both,1,CI on a clean clone (16 steps; rebuild equal to the signed-off base),,,,,0,,,018-revisions-signed-off.rst
