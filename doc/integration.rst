@@ -12,11 +12,13 @@ Views
 
 ``make handoff REVISION=NAME`` writes the views of one revision into
 ``build/handoff/NAME/je_top/`` and ``build/handoff/NAME/je_slice/`` from
-the routed databases in ``build/``, and copies the small ones into
-``handoff/NAME/`` of the checkout, where they are committed. ``NAME`` is
+the routed databases in ``build/``. The small ones are committed in
+``handoff/NAME/`` of the checkout, and the sign-off's ``rebuilt`` check
+compares the committed files with the ones just built. ``NAME`` is
 ``base`` unless given. The command rebuilds only what a changed database
-or script affects, so it is also the one that brings the committed views
-up to date after a layout changes.
+or script affects, and leaves the committed views as they are;
+``make handoff REVISION=NAME HANDOFF_UPDATE=1`` copies the new small
+views over them, to be committed after a layout changes.
 
 .. list-table::
    :header-rows: 1
