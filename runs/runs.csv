@@ -38,3 +38,11 @@ run,level,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 018,je_slice,1,sign-off screen-flag release,24.7,0.0,5.0,,0,,67253,018-revisions-signed-off.rst
 018,je_top,1,sign-off screen-flag (recorded; frozen open),82.3,0.0,8.0,,0,,55331,018-revisions-signed-off.rst
 018,both,1,CI on a clean clone (16 steps; rebuild equal to the signed-off base),,,,,0,,,018-revisions-signed-off.rst
+019,je_slice,1,make signoff clean checkout: base release,24.9,0.0,6.9,,0,,67077,019-clean-checkout-signoff.rst
+019,je_top,1,make signoff clean checkout: base release,82.3,0.0,8.0,,0,,55331,019-clean-checkout-signoff.rst
+019,je_slice,1,make signoff clean checkout: screen,24.7,0.0,5.0,,0,,67233,019-clean-checkout-signoff.rst
+019,je_top,1,make signoff clean checkout: screen (frozen open),82.3,0.0,8.0,,0,,55331,019-clean-checkout-signoff.rst
+019,je_slice,1,make signoff clean checkout: screen-flag release,24.7,0.0,5.0,,0,,67253,019-clean-checkout-signoff.rst
+019,je_top,1,make signoff clean checkout: screen-flag release (frozen failed),82.3,0.0,8.0,,0,,55331,019-clean-checkout-signoff.rst
+019,je_top,1,decks seed 3 on the screen top,,,,,0,,,019-clean-checkout-signoff.rst
+019,both,1,CI on a clean clone of 6e3988d (16 steps),,,,,0,,,019-clean-checkout-signoff.rst
