@@ -128,7 +128,9 @@ figures equal those of its release runs on commit ``49cab67``.
 
 ``.ci/run`` on a clean clone of commit ``6e3988d``, with an empty HOME,
 passed 16 of 16 steps in 2,535 s, over the 30 minutes aimed at, with a
-slice sign-off run beside it for most of that time.
+slice sign-off run beside it for most of that time. Alone on the
+machine, ``.ci/run`` on a clean clone of commit ``b198d3f`` (later
+commits change documents only) passed 16 of 16 steps in 2,221 s.
 
 The frozen item at the revisions' tops, tried again
 ---------------------------------------------------

@@ -46,3 +46,4 @@ run,level,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 019,je_top,1,make signoff clean checkout: screen-flag release (frozen failed),82.3,0.0,8.0,,0,,55331,019-clean-checkout-signoff.rst
 019,je_top,1,decks seed 3 on the screen top,,,,,0,,,019-clean-checkout-signoff.rst
 019,both,1,CI on a clean clone of 6e3988d (16 steps),,,,,0,,,019-clean-checkout-signoff.rst
+019,both,1,CI on a clean clone of b198d3f (16 steps),,,,,0,,,019-clean-checkout-signoff.rst
