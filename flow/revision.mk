@@ -120,6 +120,16 @@ endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call revision_rules,$(revision))))
 
+# the base top database as the open tools' OpenROAD writes it, from the signed-off DEF, for the
+# [frozen] sections of the later revisions' tops
+FROZEN_START_INPUTS := build/je_top/final.def build/je_slice/je_slice.lef flow/settings.tcl flow/frozen_start.tcl
+$(eval $(call content,build/je_top/frozen_start.sha,$(FROZEN_START_INPUTS),build/je_top/final.odb build/je_slice/je_slice.lef))
+
+build/je_top/frozen_start.odb: build/je_top/frozen_start.sha
+	@echo "je_top: flow/frozen_start.tcl from build/je_top/final.def"
+	@SLICE_LEF=build/je_slice/je_slice.lef START_DEF=build/je_top/final.def START_ODB=$@ \
+	    openroad -exit -no_splash -threads 1 flow/frozen_start.tcl > build/je_top/frozen_start.log 2>&1 || { tail -5 build/je_top/frozen_start.log; exit 1; }
+
 include tools/revision.mk
 
 .PHONY: revision revision-src revision-synth revision-eco revision-views revision-gds revision-equiv \
@@ -140,7 +150,7 @@ revision-eco: $(FINAL_$(REVISION))
 
 revision-views: $(VIEWS_$(REVISION))
 
-revision-gds: $(REVISION_SLICE)/final.gds $(REVISION_DIR)/je_top/final.gds $(TOP_FILES_$(REVISION))
+revision-gds: $(REVISION_SLICE)/final.gds $(REVISION_DIR)/je_top/final.gds $(TOP_FILES_$(REVISION)) build/je_top/frozen_start.odb
 
 revision-equiv: $(REVISION_SLICE)/final/equiv.done
 
