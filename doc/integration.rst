@@ -498,8 +498,14 @@ Not checked
   the layout, and times the top through the slice's views.
 * The memories have typical views and models only, and their timing and
   power rest on them.
-* DRC ran on 368 of the die's 1,840 windows, as the sign-off samples a
-  die of this size. ASAP7 has no LVS deck, so LVS traced the metal to the
+* The sign-off's DRC checks a sample of windows in each run, 50 of the
+  slice's 247 and 368 of the die's 1,840. Eight draws on the
+  ``screen-flag`` slice (the default and seeds 2 to 8) checked 192 of
+  its 247 windows and 24 of the 26 that hold the ECO cells, and three
+  draws at the top (the default, seeds 2 and 3) checked at most 1,104
+  of the die's windows. None found a violation, and the other windows
+  were not checked (run record "Release 1.0: the revisions' tops signed
+  off, and more deck draws"). ASAP7 has no LVS deck, so LVS traced the metal to the
   cells' pins without extracting devices, and the kit has no antenna
   rules.
 * The batch sizes were measured at one lane, with one pair of bra and
