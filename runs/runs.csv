@@ -47,3 +47,11 @@ run,level,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 019,je_top,1,decks seed 3 on the screen top,,,,,0,,,019-clean-checkout-signoff.rst
 019,both,1,CI on a clean clone of 6e3988d (16 steps),,,,,0,,,019-clean-checkout-signoff.rst
 019,both,1,CI on a clean clone of b198d3f (16 steps),,,,,0,,,019-clean-checkout-signoff.rst
+020,je_slice,1,make signoff clean checkout of 92fd7a3: base release,24.9,0.0,6.9,,0,,67077,020-release-1.0.rst
+020,je_top,1,make signoff clean checkout of 92fd7a3: base release,82.3,0.0,8.0,,0,,55331,020-release-1.0.rst
+020,je_slice,1,make signoff clean checkout of 92fd7a3: screen,24.7,0.0,5.0,,0,,67233,020-release-1.0.rst
+020,je_top,1,make signoff clean checkout of 92fd7a3: screen (rtl killed for memory),82.3,0.0,8.0,,0,,55331,020-release-1.0.rst
+020,je_slice,1,make signoff clean checkout of 92fd7a3: screen-flag release,24.7,0.0,5.0,,0,,67253,020-release-1.0.rst
+020,je_top,1,make signoff clean checkout of 92fd7a3: screen-flag release,82.3,0.0,8.0,,0,,55331,020-release-1.0.rst
+020,je_slice,1,decks seeds 2 to 8 on the screen-flag slice,,,,,0,,,020-release-1.0.rst
+020,both,1,CI on a clean clone of 92fd7a3 (16 steps),,,,,0,,,020-release-1.0.rst
