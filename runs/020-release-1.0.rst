@@ -31,8 +31,11 @@ gave:
     pins pass 0 changes
     outline pass 0 changes
 
-and the same run of ``je_top-screen`` passed 5 of 5. The two ``tool:``
-rows left ``signoff/pending``. ``make revision-top-check`` still runs
+and the same run of ``je_top-screen`` passed 5 of 5. Those two runs'
+folders were lost with the machine they ran on; in the whole runs of
+both revision tops in the ``make signoff`` below, ``frozen`` passed 5 of
+5 items again with 0 changes. The two ``tool:`` rows left
+``signoff/pending``. ``make revision-top-check`` still runs
 in ``make signoff`` beside it.
 
 make signoff from a clean checkout
@@ -133,10 +136,10 @@ func mode):
 
 The screen top's ``rtl`` check failed because its synthesis process was
 killed. Five minutes into that run the machine ran out of memory: the
-run's own processes held about 36 GB (two synthesis processes of 13 GB
-each and the command's own 10 GB) and a slice deck run was beside it.
-The system ended the deck run, as it was set to, and also one of the
-run's synthesis processes, and the check reported:
+run's own processes held at least 35 GB (two synthesis processes of 12
+and 13 GB and the command's own 10 GB), and a slice deck run of 1 GB
+was beside it. The system ended the deck run, as it was set to, and
+then one of the run's synthesis processes, and the check reported:
 
 .. code-block:: text
 
@@ -145,10 +148,25 @@ run's synthesis processes, and the check reported:
 
 Its 31 other checks passed, ``frozen`` among them (5 of 5 items, 0
 changes in netlist, placement, clock tree, pins and outline). Nothing
-else ran beside the tops' runs from then on. After ``make signoff``
-ended, the same configuration was started again in the same clone,
-alone, with the command of ``make signoff`` and its own ``--out``
-(``build/signoff/je_top-screen.alone``).
+else ran beside the tops' runs from then on.
+
+After ``make signoff`` ended, the same configuration was run again in
+the same clone, alone on the machine, with the command of ``make
+signoff`` (``-j 8``) and its own ``--out``. Its ``rtl`` check failed in
+the same way, with nothing beside it:
+
+.. code-block:: text
+
+    ERROR rtl          0 of 1 items passed, 365 s
+            error run: read_slang: yosys exited with -9: no output; ...
+
+and the system log names the killed process, a synthesis process of
+13.2 GB. So a whole run of a top at ``-j 8`` can need more than the
+machine's 47 GB by itself, when its checks' synthesis processes
+coincide; the base and screen-flag tops' runs at ``-j 8`` in the same
+``make signoff`` passed. That run could no longer pass and was stopped
+after 30 minutes, and the configuration was run again at ``-j 4``
+(``build/signoff/je_top-screen.j4``).
 
 
 The working checkout rebuilt
