@@ -82,6 +82,12 @@ $(LEVELS:%=%-signoff): %-signoff:
 # takes most of the machine's memory, then the project's own checks on that revision. The base
 # and the last revision take the release bars. Every step runs and the target fails at the end
 # if any failed. Only SIGNOFF PASS counts, so a run that is open on signoff/pending fails here too.
+# A top's run takes four jobs: at eight, two of its checks' synthesis processes (12 to 13 GB each)
+# and the command itself (10 GB) met and ran a 47 GB machine out of memory with nothing beside
+# them, and the rtl check lost its process (run record "Release 1.0: the revisions' tops signed
+# off, and more deck draws").
+SIGNOFF_JOBS_je_slice := 8
+SIGNOFF_JOBS_je_top := 4
 SIGNOFF_REVISIONS := base screen screen-flag
 SIGNOFF_RELEASE := base screen-flag
 SIGNOFF_SCRIPTS_base := targets flat-timing xcheck scan-check clock-report
@@ -101,7 +107,8 @@ signoff: final gds
 	        name=$$level; \
 	        [ $$revision = base ] || name=$$level-$$revision; \
 	        echo "== signoff $$name $$release"; \
-	        signoff run signoff/$$name.toml $$release -j 8 --out build/signoff/$$name > build/signoff/$$name.log 2>&1; \
+	        jobs=$(SIGNOFF_JOBS_je_slice); [ $$level != je_top ] || jobs=$(SIGNOFF_JOBS_je_top); \
+	        signoff run signoff/$$name.toml $$release -j $$jobs --out build/signoff/$$name > build/signoff/$$name.log 2>&1; \
 	        tail -1 build/signoff/$$name.log; \
 	        tail -1 build/signoff/$$name.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$name-signoff"; \
 	    done; \
