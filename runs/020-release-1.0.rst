@@ -166,7 +166,24 @@ machine's 47 GB by itself, when its checks' synthesis processes
 coincide; the base and screen-flag tops' runs at ``-j 8`` in the same
 ``make signoff`` passed. That run could no longer pass and was stopped
 after 30 minutes, and the configuration was run again at ``-j 4``
-(``build/signoff/je_top-screen.j4``).
+(``build/signoff/je_top-screen.j4``), alone on the machine. It ran 87
+minutes, the memory available never fell below 8.4 GB (sampled every 5
+s), and it ended:
+
+.. code-block:: text
+
+    PASS  frozen       5 of 5 items passed, 260 s
+    PASS  equiv        6 of 6 items passed, 446 s
+    PASS  rtl          7 of 7 items passed, 1516 s
+    PASS  mutants      2 of 2 items passed, 3799 s
+    PASS  drc          3 of 3 items passed, 5175 s
+    SIGNOFF PASS je_top-screen: 32 passed; not applicable: antenna, faults
+
+with the same figures as the run in ``make signoff`` (setup +82.3 and
++251.9 ps, hold +10.8 and +8.0 ps at SS and FF, 454.9 mW, 1.645% drop,
+no DRC violation). ``make signoff`` now runs each top's run at four
+jobs and each slice's at eight; with that setting it was not run again
+in full.
 
 
 The working checkout rebuilt
