@@ -42,9 +42,9 @@ make signoff from a clean checkout
 ----------------------------------
 
 A clone of commit ``92fd7a3`` (later than the frozen start change by
-the deck window script only) with an empty build folder, an empty HOME
-and ``../shared`` beside it from the start ran ``make signoff``, under
-signoff 1.6d. CI ran beside its base slice run and the start of its base top
+the deck window script only) with an empty build folder and an empty HOME ran ``make signoff``,
+under signoff 1.6d; the ``lock`` check compared the locked limits in
+each of its runs. CI ran beside its base slice run and the start of its base top
 run; the build of the working checkout ran beside the base top run,
 and slice deck runs (below) at four cores, each set to be the first
 process the system ends when memory runs out, ran beside the base top
