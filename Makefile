@@ -82,10 +82,7 @@ $(LEVELS:%=%-signoff): %-signoff:
 # takes most of the machine's memory, then the project's own checks on that revision. The base
 # and the last revision take the release bars. Every step runs and the target fails at the end
 # if any failed. Only SIGNOFF PASS counts, so a run that is open on signoff/pending fails here too.
-# A top's run takes four jobs: at eight, two of its checks' synthesis processes (12 to 13 GB each)
-# and the command itself (10 GB) met and ran a 47 GB machine out of memory with nothing beside
-# them, and the rtl check lost its process (run record "Release 1.0: the revisions' tops signed
-# off, and more deck draws").
+# a top runs at four jobs because at eight one top run alone ran the 47 GB machine out of memory
 SIGNOFF_JOBS_je_slice := 8
 SIGNOFF_JOBS_je_top := 4
 SIGNOFF_REVISIONS := base screen screen-flag

@@ -32,7 +32,7 @@ gave:
     outline pass 0 changes
 
 and the same run of ``je_top-screen`` passed 5 of 5. Those two runs'
-folders were lost with the machine they ran on; in the whole runs of
+folders were lost with the machine they ran on. In the whole runs of
 both revision tops in the ``make signoff`` below, ``frozen`` passed 5 of
 5 items again with 0 changes. The two ``tool:`` rows left
 ``signoff/pending``. ``make revision-top-check`` still runs
@@ -43,9 +43,9 @@ make signoff from a clean checkout
 
 A clone of commit ``92fd7a3`` (later than the frozen start change by
 the deck window script only) with an empty build folder and an empty HOME ran ``make signoff``,
-under signoff 1.6d; the ``lock`` check compared the locked limits in
+under signoff 1.6d, and the ``lock`` check compared the locked limits in
 each of its runs. CI ran beside its base slice run and the start of its base top
-run; the build of the working checkout ran beside the base top run,
+run. The build of the working checkout ran beside the base top run,
 and slice deck runs (below) at four cores, each set to be the first
 process the system ends when memory runs out, ran beside the base top
 run, the screen revision's build and slice run, and the start of the
@@ -72,7 +72,7 @@ DEF, netlist and SPEF equal the base's). Each ECO step's synthesized
 and routed netlists were proved ``EQUIVALENT`` to its RTL, and the
 sign-off's ``equiv`` and ``rtl`` passed in each slice run. The ECO
 steps gave the same cells added, removed, resized and moved as before
-(screen 157, 1, 0, 0; flag 20, 0, 1, 1, the sign-off's ``frozen``
+(screen 157, 1, 0 and 0, flag 20, 0, 1 and 1, the sign-off's ``frozen``
 figures), and the ``goals`` check judged ``eco_cells_share`` at
 0.0023406 and 0.00031235 against at most 0.02. ``git status`` in the
 clone afterwards showed no change, so the hand-off views built equal
@@ -163,7 +163,7 @@ the same way, with nothing beside it:
 and the system log names the killed process, a synthesis process of
 13.2 GB. So a whole run of a top at ``-j 8`` can need more than the
 machine's 47 GB by itself, when its checks' synthesis processes
-coincide; the base and screen-flag tops' runs at ``-j 8`` in the same
+coincide. The base and screen-flag tops' runs at ``-j 8`` in the same
 ``make signoff`` passed. That run could no longer pass and was stopped
 after 30 minutes, and the configuration was run again at ``-j 4``
 (``build/signoff/je_top-screen.j4``), alone on the machine. It ran 87
@@ -182,7 +182,7 @@ s), and it ended:
 with the same figures as the run in ``make signoff`` (setup +82.3 and
 +251.9 ps, hold +10.8 and +8.0 ps at SS and FF, 454.9 mW, 1.645% drop,
 no DRC violation). ``make signoff`` now runs each top's run at four
-jobs and each slice's at eight; with that setting it was not run again
+jobs and each slice's at eight. With that setting it was not run again
 in full.
 
 
@@ -250,7 +250,7 @@ With the default draw of the screen-flag slice's release run in the
     added, not checked: 7,6 10,12
 
 So eight draws checked 192 of the slice's 247 windows and 24 of the 26
-windows that hold ECO cells, with no DRC violation; windows (7, 6) and
+windows that hold ECO cells, with no DRC violation. Windows (7, 6) and
 (10, 12) of the 13 x 19 grid, which hold ECO cells, and 55 windows in
 all were not checked by DRC. No further slice seed was drawn: the
 machine's memory was left to the tops' runs from then on.
