@@ -49,7 +49,7 @@ run. The build of the working checkout ran beside the base top run,
 and slice deck runs (below) at four cores, each set to be the first
 process the system ends when memory runs out, ran beside the base top
 run, the screen revision's build and slice run, and the start of the
-screen top run. Its lines, in order:
+screen top run. The lines of ``make signoff``, in order:
 
 .. code-block:: text
 
