@@ -280,3 +280,7 @@ checks at each level, equivalence of each synthesized netlist,
 placement and the early sign-off run of each level, the floorplan
 check, each level through detailed routing with the routing and slack
 checks, and equivalence of each level's routed netlist.
+
+``.ci/run`` on a clean clone of commit ``262102b``, with nothing beside
+it, ended ``16 passed, 0 failed, 0 skipped`` and ``ci exit 0 seconds
+2126`` (35 minutes).

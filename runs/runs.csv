@@ -56,3 +56,4 @@ run,level,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 020,je_slice,1,decks seeds 2 to 8 on the screen-flag slice,,,,,0,,,020-release-1.0.rst
 020,both,1,CI on a clean clone of 92fd7a3 (16 steps),,,,,0,,,020-release-1.0.rst
 020,je_top,1,screen top whole run alone at -j 4 in the clean clone,82.3,0.0,8.0,,0,,55331,020-release-1.0.rst
+020,both,1,CI on a clean clone of 262102b (16 steps),,,,,0,,,020-release-1.0.rst
