@@ -490,7 +490,7 @@ writes. Reads have no side effects.
      - 8
      - WO
      - 0
-     - ``clear_counters``: a write of 1 clears ``PAIR_COUNT``,
+     - ``clear_counters``: reads 0. A write of 1 clears ``PAIR_COUNT``,
        ``BEAT_COUNT`` and the quartet counters of all slices, and in
        ``screen-flag`` the FP64 flags of all slices
    * - 0x008
@@ -498,7 +498,7 @@ writes. Reads have no side effects.
      - 0
      - RO
      - 0
-     - busy: the queue is not empty, a descriptor is being sent to a
+     - busy: the queue holds a committed pair, a descriptor is being sent to a
        slice, a slice is busy, or the collector, the back-transform or
        the output holds a pair
    * -
@@ -506,7 +506,8 @@ writes. Reads have no side effects.
      - 1
      - RO
      - 1
-     - queue empty
+     - queue empty: no committed pair in the queue (a pair counts from
+       its last word)
    * -
      -
      - 2
@@ -518,7 +519,7 @@ writes. Reads have no side effects.
      - 15:8
      - RO
      - 0
-     - queue words in use, 0 to 128
+     - words of committed pairs not yet freed, 0 to 128
    * - 0x00C
      - ``IRQ_STATUS``
      - 0
@@ -613,6 +614,12 @@ follow the same rule. The exception is the quartet counters in
 ``SLICE_STATUS``, which clear up to eight ``clk`` cycles after the
 response.
 
+A read accepted 4 or more ``clk`` cycles after the event at the ports
+shows it in ``IRQ_STATUS`` and the counters (the output beat with
+``tlast`` for ``pair_done`` and ``PAIR_COUNT``, an accepted input beat
+for ``BEAT_COUNT``), and 16 or more after the failing beat or the
+table's last beat for ``framing_error`` and ``table_loaded``.
+
 ``run`` is sampled by the core. After a write of 0 the input stream
 accepts no beat later than four ``clk`` cycles after the ``B`` response.
 A packet stopped between beats continues when ``run`` returns to 1.
@@ -632,7 +639,7 @@ reads all six.
 Once set, the bit stays set until a write of 1 to ``clear_counters`` or
 a core reset clears it, and ``lite_rst_n`` alone does not change it. A
 read accepted after the last output beat of a pair shows the flag if
-that pair set it. After ``clear_counters`` the bit reads 0 from eight
+that pair set it and no ``clear_counters`` has acted since. After ``clear_counters`` the bit reads 0 from eight
 ``clk`` cycles after the ``B`` response on, like the quartet counters,
 unless a pair at work sets it again.
 
@@ -716,7 +723,9 @@ later case, in which ``clk`` edge 1 meets no ``lite_clk`` edge.
      - 9 of ``clk``
 
 A beat or register write accepted before the logic behind it enters
-reset is lost with the rest of that domain's state. A transfer that the
+reset is lost with the rest of that domain's state. A packet cut short
+by a core reset is lost, and the block takes the next beat that it
+accepts as a header beat. A transfer that the
 master offers while the readys are 0 is held by the master and accepted
 after the reset ends, and a transfer offered in the first cycle after a
 reset ends is accepted like any other. The slices leave reset at least

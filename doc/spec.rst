@@ -1259,9 +1259,10 @@ sends a descriptor only to a slice with a credit and takes one credit,
 and the slice returns one with a ``bra_credit`` pulse when it frees a
 slot. Descriptors go to the slices in the order of the queue, to the
 lowest numbered slice with a credit, starting the search after the slice
-that took the last one. A descriptor is read from the queue one word a
-cycle, and each word passes a read register, the central register and its
-column's register on the way to the slice port.
+that took the last one (slice 0 first after a core reset). A descriptor
+is read from the queue one word a cycle, and each word passes a read
+register, the central register and its column's register on the way to
+the slice port.
 
 When a batch starts, the buffer of the batch before it is marked for
 closing. The close goes out once no pair of that buffer is left in the
@@ -1784,10 +1785,13 @@ input pins, collector and back-transform at the east end beside the
 output pins, and the AXI4-Lite registers in the middle under the north
 pins.
 
-The spine's height is set by the bra queue. The macro (33.6 um) with a
-3 um halo above and below needs 39.6 um, so the spine is planned at
-40 um and rounded up to whole row pairs of 0.54 um, which gives
-40.5 um. The queue stands 12.852 um from the west core
+The spine's height is set by the top's logic at 40 % spine utilization.
+The top's cell area after scan insertion, over the spine's width less
+the bra queue and its halo, plus a 3 um halo above and below, rounded
+up to whole row pairs of 0.54 um, gives 62.64 um. The bra queue sets
+the least height, since the macro (33.6 um) with its halo above and
+below needs 39.6 um, and the spine is never planned below 40 um. The
+queue stands 12.852 um from the west core
 edge, between the first VDD bump column (x = 14.16 um) and the first
 VSS column (x = 24.16 um), 7.56 um above the spine's south edge so that
 two M8 straps of each net cross it, and mirrored (MY) so that its pins
@@ -1796,9 +1800,9 @@ its VSS current from bumps 18 um away, and its static drop read 4.0% in
 sign-off. The spine also carries the widest horizontal wiring
 of the block: the 256-bit broadcast along its whole length, the bra bus,
 six Hermite return buses and the status words, estimated at about 800
-wires at the densest point. Across 40.5 um, M4 at 0.048 um pitch gives
-about 840 tracks and M6 at 0.064 um about 630, so about 1,400 before the
-straps.
+wires at the densest point. Across 62.64 um, M4 at 0.048 um pitch gives
+about 1,300 tracks and M6 at 0.064 um about 980, so about 2,280 before
+the straps.
 
 Neighbouring slices of a row stand 10.368 um apart (6 x 1.728 um),
 within the 12 um limit. The channels carry wires only. Placement
