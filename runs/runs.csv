@@ -57,3 +57,9 @@ run,level,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 020,both,1,CI on a clean clone of 92fd7a3 (16 steps),,,,,0,,,020-release-1.0.rst
 020,je_top,1,screen top whole run alone at -j 4 in the clean clone,82.3,0.0,8.0,,0,,55331,020-release-1.0.rst
 020,both,1,CI on a clean clone of 262102b (16 steps),,,,,0,,,020-release-1.0.rst
+021,je_slice,1,make signoff clean checkout of 7dd6139: base release,24.9,0.0,6.9,,0,,67077,021-make-signoff-one-run.rst
+021,je_top,1,make signoff clean checkout of 7dd6139: base release,82.3,0.0,8.0,,0,,55331,021-make-signoff-one-run.rst
+021,je_slice,1,make signoff clean checkout of 7dd6139: screen,24.7,0.0,5.0,,0,,67233,021-make-signoff-one-run.rst
+021,je_top,1,make signoff clean checkout of 7dd6139: screen,82.3,0.0,8.0,,0,,55331,021-make-signoff-one-run.rst
+021,je_slice,1,make signoff clean checkout of 7dd6139: screen-flag release,24.7,0.0,5.0,,0,,67253,021-make-signoff-one-run.rst
+021,je_top,1,make signoff clean checkout of 7dd6139: screen-flag release,82.3,0.0,8.0,,0,,55331,021-make-signoff-one-run.rst
