@@ -6,7 +6,7 @@ one run. In the last (run record "Release 1.0: the revisions' tops signed
 off, and more deck draws") the screen top's ``rtl`` check lost its
 synthesis process for memory at eight jobs, and ``make signoff`` has
 run the tops at four jobs since. This record holds a ``make signoff``
-with that setting, from a clean checkout, with nothing else run beside
+with that setting, from a clean checkout, with no other run beside
 it.
 
 The run
