@@ -110,3 +110,11 @@ figures, func mode):
 They equal those of the runs in the record named above. The sign-off
 times the top with the slice's Liberty views, which the flow writes in
 one session for each corner.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``ceac9c4``, with an empty HOME
+and nothing beside it, ended ``16 passed, 0 failed, 0 skipped`` and
+``ci exit 0 seconds 2515`` (42 minutes), over the 30 minutes aimed at
+and within the 180-minute limit.

@@ -63,3 +63,4 @@ run,level,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 021,je_top,1,make signoff clean checkout of 7dd6139: screen,82.3,0.0,8.0,,0,,55331,021-make-signoff-one-run.rst
 021,je_slice,1,make signoff clean checkout of 7dd6139: screen-flag release,24.7,0.0,5.0,,0,,67253,021-make-signoff-one-run.rst
 021,je_top,1,make signoff clean checkout of 7dd6139: screen-flag release,82.3,0.0,8.0,,0,,55331,021-make-signoff-one-run.rst
+021,both,1,CI on a clean clone of ceac9c4 (16 steps),,,,,0,,,021-make-signoff-one-run.rst
